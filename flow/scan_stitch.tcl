@@ -5,8 +5,10 @@
 
 # Each clock gets its own chains, so no chain needs a lockup latch. A clock's
 # flops are cut into vertical strips of equal count, one strip a chain, and each
-# chain runs nearest neighbour first from its scan input and ends on a flop
-# with a synchronous reset.
+# chain runs nearest neighbour first from its scan input. The last flop is one
+# whose D input the domain's logic reset holds at a constant, found by
+# three-valued evaluation of the Liberty functions, so the scan output is
+# known once the reset has run.
 
 proc instance_center {inst} {
   set box [$inst getBBox]
@@ -69,6 +71,96 @@ proc nearest_first {start_x start_y flops} {
   return $order
 }
 
+# Liberty function of an output pin as a Tcl expression over v(pin), or empty
+# for pins without one (flop and macro outputs)
+proc pin_function {master pin} {
+  set key "$master/$pin"
+  if {![info exists ::pin_functions($key)]} {
+    set ::pin_functions($key) ""
+    set cell [lindex [get_lib_cells $master] 0]
+    if {$cell ne ""} {
+      set port [$cell find_liberty_port $pin]
+      if {$port ne "NULL" && [$port function] ne ""} {
+        set function [string map {* && + ||} [$port function]]
+        regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$v(&)} function
+        set ::pin_functions($key) $function
+      }
+    }
+  }
+  return $::pin_functions($key)
+}
+
+# Output of one gate with the known inputs set and every other input tried at
+# both values, returned only if it never changes.
+proc gate_value {inst pin values} {
+  set function [pin_function [[$inst getMaster] getName] $pin]
+  if {$function eq ""} {
+    return ""
+  }
+  set unknown {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $values [$net getName]]} {
+      set v($name) [dict get $values [$net getName]]
+    } else {
+      lappend unknown $name
+    }
+  }
+  if {[llength $unknown] > 10} {
+    return ""
+  }
+  set result ""
+  for {set pattern 0} {$pattern < (1 << [llength $unknown])} {incr pattern} {
+    set bit 0
+    foreach name $unknown {
+      set v($name) [expr {($pattern >> $bit) & 1}]
+      incr bit
+    }
+    if {[catch {expr $function} value]} {
+      return ""
+    }
+    set value [expr {$value ? 1 : 0}]
+    if {$result eq ""} {
+      set result $value
+    } elseif {$value != $result} {
+      return ""
+    }
+  }
+  return $result
+}
+
+# Nets held at a constant by the given nets, all others unknown
+proc propagate {values} {
+  set pending [dict keys $values]
+  while {[llength $pending]} {
+    set net [[ord::get_db_block] findNet [lindex $pending end]]
+    set pending [lrange $pending 0 end-1]
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set inst [$sink getInst]
+      foreach iterm [$inst getITerms] {
+        set output [$iterm getNet]
+        if {![$iterm isOutputSignal] || $output eq "NULL"
+            || [dict exists $values [$output getName]]} {
+          continue
+        }
+        set value [gate_value $inst [[$iterm getMTerm] getName] $values]
+        if {$value ne ""} {
+          dict set values [$output getName] $value
+          lappend pending [$output getName]
+        }
+      }
+    }
+  }
+  return $values
+}
+
 set block [ord::get_db_block]
 
 # The ports were buffered before the chains existed, so the scan ports get
@@ -103,14 +195,64 @@ foreach {clock count} $::env(SCAN_CHAINS) {
   incr assigned $size
 
   # ---------------------------------------------------------------------------
+  # Domain reset
+  # ---------------------------------------------------------------------------
+
+  # The synchronizer is run with its reset pin held low until its flops
+  # settle, which gives the level of its reset output while asserted. A QN
+  # output holds the inverse of the D input it sampled.
+  set domain [string range $clock 4 end]
+  set held [dict create [[port_net $block "rst_${domain}_n"] getName] 0]
+  set sync_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_rst_${domain}.*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend sync_flops $inst
+    }
+  }
+  set settled {}
+  for {set step 0} {$step < 32 && $held ne $settled} {incr step} {
+    set settled $held
+    set values [propagate $held]
+    foreach inst $sync_flops {
+      set data [[$inst findITerm D] getNet]
+      if {![dict exists $values [$data getName]]} {
+        continue
+      }
+      set level [dict get $values [$data getName]]
+      foreach pin {Q QN} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set held [[$iterm getNet] getName] [expr {$pin eq "QN" ? !$level : $level}]
+        }
+      }
+    }
+  }
+
+  set reset_flops [lsearch -all -inline -glob [lmap inst $sync_flops {$inst getName}] "u_rst_${domain}.reset*"]
+  if {[llength $reset_flops] != 1} {
+    utl::error FLW 924 "Expected one reset flop in u_rst_$domain, found [llength $reset_flops]."
+  }
+  set reset_inst [$block findInst [lindex $reset_flops 0]]
+  set reset_net ""
+  foreach pin {Q QN} {
+    set iterm [$reset_inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $held [[$iterm getNet] getName]]} {
+      set reset_net [[$iterm getNet] getName]
+    }
+  }
+  if {$reset_net eq ""} {
+    utl::error FLW 925 "The reset of u_rst_$domain does not settle with rst_${domain}_n held low."
+  }
+  set forced [propagate [dict create $reset_net [dict get $held $reset_net]]]
+
+  # ---------------------------------------------------------------------------
   # Last flop of each chain
   # ---------------------------------------------------------------------------
 
   # In func mode a scan output shows the chain's last flop, so each chain ends
-  # on a flop with a synchronous reset that overrides its enable (synthesis
-  # names such flops $_SDFF_ or $_SDFFE_), and the output is known once the
-  # domain's reset has run. Such flops are rare on some clocks, so each chain
-  # takes the one of its clock nearest to its scan output, from any strip.
+  # on a flop whose D input is constant while the domain reset is asserted.
+  # Such flops are rare on some clocks, so each chain takes the one of its
+  # clock nearest to its scan output, from any strip.
   set end_flops {}
   for {set part 0} {$part < $count} {incr part} {
     set out_pins [[$block findBTerm "scan_out\[[expr {$chain + $part}]\]"] getBBox]
@@ -119,8 +261,8 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     set index 0
     foreach entry $flops {
       lassign $entry inst flop_x flop_y
-      set name [$inst getName]
-      if {[string match {*$_SDFF_P*} $name] || [string match {*$_SDFFE_P*} $name]} {
+      set data [[$inst findITerm D] getNet]
+      if {$data ne "NULL" && [dict exists $forced [$data getName]]} {
         set distance [expr {abs($flop_x - [$out_pins xMin]) + abs($flop_y - [$out_pins yMin])}]
         if {$distance < $best_distance} {
           set best $index
@@ -130,11 +272,12 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       incr index
     }
     if {$best < 0} {
-      utl::error FLW 923 "No flop with a synchronous reset is left on $clock to end chain [expr {$chain + $part}]."
+      utl::error FLW 923 "No flop held by the $domain reset is left on $clock to end chain [expr {$chain + $part}]."
     }
     lappend end_flops [lindex $flops $best 0]
     set flops [lreplace $flops $best $best]
   }
+  utl::info FLW 926 "$clock: [dict size $forced] nets held by $reset_net at [dict get $held $reset_net]."
 
   set flops [lsort -integer -index 1 $flops]
   set remaining [llength $flops]
