@@ -1,40 +1,62 @@
 # =============================================================================
 # views.tcl
-# Liberty and LEF hand-off views at one corner
+# Liberty timing model at one corner
 # =============================================================================
 
-set corner    $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
+set work_dir  $::env(WORK_DIR)
 
-read_db $::env(ODB_FILE)
+source flow/views_design.tcl
 
-# Liberty of the flavours that the database uses
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set flavours {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
-    dict set flavours $vt 1
+# -----------------------------------------------------------------------------
+# Model constraints
+# -----------------------------------------------------------------------------
+
+# The written functional SDC without driving cell or transition on the clock
+# ports. write_timing_model adds a port's driver into every arc that starts
+# at it, and the top supplies its own clock driver.
+set input [open $views_dir/gfpm_func.sdc]
+set text [string map [list "\\\n" " "] [read $input]]
+close $input
+
+set clock_ports {}
+foreach {match ports} [regexp -all -inline {\ncreate_clock [^\n]*\[get_ports \{([^\}]*)\}\]} $text] {
+  lappend clock_ports {*}$ports
+}
+if {[llength $clock_ports] == 0} {
+  error "no clock port in $views_dir/gfpm_func.sdc"
+}
+
+# write_sdc gives each port its own command, and a mixed one stops the run.
+set kept {}
+set dropped 0
+foreach line [split $text "\n"] {
+  if {[regexp {^(?:set_driving_cell|set_input_transition) .*\[get_ports \{([^\}]*)\}\]\s*$} $line -> ports]} {
+    set clocked [lmap port $ports { expr {$port in $clock_ports ? $port : [continue]} }]
+    if {[llength $clocked] == [llength $ports]} {
+      incr dropped
+      continue
+    }
+    if {[llength $clocked] > 0} {
+      error "clock and data ports share one command: $line"
+    }
   }
+  lappend kept $line
 }
-foreach vt [dict keys $flavours] {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+if {$dropped == 0} {
+  error "no driving cell or transition on a clock port found to drop"
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
 
-set ::clock_tree_built 1
-read_sdc constraints/gfpm_func.sdc
-read_spef $::env(SPEF_FILE)
+set model_sdc $work_dir/gfpm_func_model.sdc
+set output [open $model_sdc w]
+puts $output [join $kept "\n"]
+close $output
+puts "views: model constraints without the drive of clock ports $clock_ports ($dropped commands)"
 
-# write_timing_model counts the port driver into every arc, so the view is
-# written with ideal input edges and the top supplies its own drivers.
-set_input_transition 0 [all_inputs]
+read_sdc $model_sdc
+
+# -----------------------------------------------------------------------------
+# Model
+# -----------------------------------------------------------------------------
 
 write_timing_model -library_name gfpm_$corner $views_dir/gfpm_$corner.lib
-
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/gfpm.lef
-}
