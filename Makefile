@@ -30,7 +30,8 @@ SETTINGS_TEXT = $(DONT_USE) $(NUM_CHANNELS) $(RTL_FILES)
 
 SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILES) $(SETTINGS) flow/synth.tcl
 FLOORPLAN_INPUTS = $(SETTINGS) flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(SETTINGS) flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_INPUTS     = $(SETTINGS) flow/place_guides.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
+                   flow/place_repair.tcl
 
 .PHONY: all synth floorplan place check timing clean FORCE
 all: place
@@ -138,11 +139,11 @@ FORCE:
 # -----------------------------------------------------------------------------
 
 CTS_INPUTS   = $(SETTINGS) flow/backend.mk flow/cts.tcl flow/clock_join.tcl flow/post_cts.tcl flow/hold.tcl
-GRT_INPUTS   = $(SETTINGS) flow/backend.mk flow/route.tcl
+GRT_INPUTS   = $(SETTINGS) flow/backend.mk flow/route.tcl flow/grt_repair.tcl
 ROUTE_INPUTS = $(SETTINGS) flow/backend.mk
-ECO_INPUTS   = $(SETTINGS) flow/backend.mk flow/eco.tcl flow/route.tcl constraints/gfpm_eco.sdc \
+ECO_INPUTS   = $(SETTINGS) flow/backend.mk flow/eco.tcl flow/eco_judge.tcl flow/route.tcl constraints/gfpm_eco.sdc \
                constraints/gfpm_scan_ports.sdc constraints/gfpm_shift_ports.sdc
-FINAL_INPUTS = $(SETTINGS) flow/backend.mk flow/final.tcl flow/views.tcl
+FINAL_INPUTS = $(SETTINGS) flow/backend.mk flow/final.tcl
 
 # A placement copied into the results folder is taken up with PLACED=given.
 PLACED_STAMP = $(if $(filter given,$(PLACED)),,$(STAMPS)/place)
@@ -168,11 +169,16 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 	$(call run_stage,route,$(ROUTE_INPUTS),$(STAMPS)/grt,$(BACKEND_FLAGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@cp $(RESULTS)/5_route.odb $(BUILD_DIR)/gfpm_$(FLOW_VARIANT)_routed.odb
 
-# Repair after routing, one corner a pass: slew, setup and hold at SS, hold at
-# FF, then SS again for what the hold cells cost. Each pass starts from the one
-# before, and the last becomes the routed database of the final stage.
-ECO_PASSES = SS FF SS
+# Repair after routing, one corner a pass: slew, setup and hold at SS, then
+# hold at FF. Each pass starts from the one before. The result is then timed
+# at SS, TT and FF, and further passes go to the first corner that fails
+# (setup or slew at SS, hold at FF, hold at TT), up to ECO_MAX passes in all.
+# The last pass becomes the routed database of the final stage.
+ECO_FIRST  = SS FF
+ECO_MAX    = 4
 ECO_TARGET = run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SDC=constraints/gfpm_eco.sdc
+ECO_JUDGE  = run RUN_SCRIPT=$(CURDIR)/flow/eco_judge.tcl ECO_SDC=constraints/gfpm_eco.sdc
+ECO_LOGS   = $(BUILD_DIR)/logs/asap7/gfpm/$(FLOW_VARIANT)
 
 eco: $(STAMPS)/eco
 $(STAMPS)/eco: $(STAMPS)/route FORCE
@@ -180,12 +186,25 @@ $(STAMPS)/eco: $(STAMPS)/route FORCE
 
 .PHONY: eco-passes
 eco-passes:
-	@input=$(abspath $(RESULTS))/5_3_fillcell.odb; pass=0; \
-	for corner in $(ECO_PASSES); do \
-	    pass=$$((pass + 1)); output=$(abspath $(RESULTS))/5_4_eco_$${pass}_$$corner.odb; \
-	    $(ORFS) $(BACKEND_FLAGS) $(ECO_TARGET) RUN_LOG_NAME_STEM=5_4_eco_$${pass}_$$corner \
-	        ECO_CORNER=$$corner ODB_IN=$$input ODB_OUT=$$output || exit 1; \
-	    input=$$output; \
+	@input=$(abspath $(RESULTS))/5_3_fillcell.odb; pass=0; queue="$(ECO_FIRST)"; \
+	while [ -n "$$queue" ] && [ $$pass -lt $(ECO_MAX) ]; do \
+	    for corner in $$queue; do \
+	        pass=$$((pass + 1)); output=$(abspath $(RESULTS))/5_4_eco_$${pass}_$$corner.odb; \
+	        $(ORFS) $(BACKEND_FLAGS) $(ECO_TARGET) RUN_LOG_NAME_STEM=5_4_eco_$${pass}_$$corner \
+	            ECO_CORNER=$$corner ODB_IN=$$input ODB_OUT=$$output || exit 1; \
+	        input=$$output; \
+	    done; \
+	    for corner in SS TT FF; do \
+	        $(ORFS) $(BACKEND_FLAGS) $(ECO_JUDGE) RUN_LOG_NAME_STEM=5_4_judge_$${pass}_$$corner \
+	            ECO_CORNER=$$corner ODB_IN=$$input SPEF_IN=$${input%.odb}.after.spef > /dev/null & \
+	    done; \
+	    wait; \
+	    grep -h '^JUDGE' $(ECO_LOGS)/5_4_judge_$${pass}_*.log | tee $(ECO_LOGS)/5_4_judge_$$pass.txt; \
+	    test $$(grep -c '^JUDGE' $(ECO_LOGS)/5_4_judge_$$pass.txt) -eq 3 || exit 1; \
+	    queue=$$(awk '$$2 == "SS" && ($$4 < 0 || $$8 > 0) { print "SS"; exit } \
+	                  $$2 == "FF" && $$6 < 0 { ff = 1 } $$2 == "TT" && $$6 < 0 { tt = 1 } \
+	                  END { if (NR == 3 && ff) print "FF"; else if (NR == 3 && tt) print "TT" }' \
+	                 $(ECO_LOGS)/5_4_judge_$$pass.txt | head -1); \
 	done; \
 	cp $$input $(abspath $(RESULTS))/5_route.odb
 
@@ -194,41 +213,22 @@ $(STAMPS)/final: $(STAMPS)/eco FORCE
 	$(call run_stage,final,$(FINAL_INPUTS),$(STAMPS)/eco,$(BACKEND_FLAGS) do-finish do-gds)
 	@$(MAKE) --no-print-directory views
 
-# Supply grid rebuilt on the routed database with the current pdn.tcl, then
-# finished and streamed again. It serves a grid change after routing; a full
-# rebuild takes the grid from the floorplan instead.
-.PHONY: grid-eco
-grid-eco:
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.pre_grid.odb
-	PROJECT_DIR=$(CURDIR) ODB_IN=$(RESULTS)/5_route.pre_grid.odb ODB_OUT=$(RESULTS)/5_route.odb \
-	    openroad -no_init -exit -threads $(NUM_CORES) flow/grid_eco.tcl
-	$(ORFS) $(BACKEND_FLAGS) do-finish do-gds
-	@$(MAKE) --no-print-directory views
-
-# Hand-off views, one corner per session
-VIEWS = $(BUILD_DIR)/views/$(FLOW_VARIANT)
-views:
-	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
-	cp constraints/gfpm_func.sdc constraints/gfpm_shift.sdc constraints/gfpm_core.sdc \
-	    constraints/gfpm_scan.sdc constraints/gfpm_scan_ports.sdc constraints/gfpm_shift_ports.sdc $(VIEWS)/
-	for corner in SS FF; do \
-	    ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS) \
-	    CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/views.tcl || exit 1; \
-	done
+# Hand-off views
+include flow/views.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The command judges the layout, then the own scripts read its parasitics and
+# The target builds every stage from synthesis to GDS and views first. The
+# command then judges the layout, and the own scripts read its parasitics and
 # final netlist. Every script runs, and the target fails at the end if any did.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run, to be committed.
 SIGNOFF_OUT   ?= build/signoff/gfpm
 SIGNOFF_FLAGS ?=
 OWNCHECK_ENV = ODB_FILE=$(RESULTS)/6_final.odb REPORT_DIR=build/reports
 
-signoff:
+signoff: $(STAMPS)/final
 	@mkdir -p build/reports
 	signoff run signoff/gfpm.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	    echo $$? > build/reports/signoff.rc
