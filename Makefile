@@ -30,8 +30,7 @@ SETTINGS_TEXT = $(DONT_USE) $(NUM_CHANNELS) $(RTL_FILES)
 
 SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILES) $(SETTINGS) flow/synth.tcl
 FLOORPLAN_INPUTS = $(SETTINGS) flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(SETTINGS) flow/place_guides.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
-                   flow/place_repair.tcl
+PLACE_INPUTS     = $(SETTINGS) flow/scan_stitch.tcl flow/place_repair.tcl
 
 .PHONY: all synth floorplan place check timing clean FORCE
 all: place

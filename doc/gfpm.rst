@@ -783,6 +783,17 @@ skew within each clock                                  80 ps
 skew between exchanging clk_core and divided flops      80 ps
 ======================================================  ===========
 
+The trees are built to one latency window at SS, counted as late arrivals with
+the OCV derate. clk_core flops must arrive between 270 and 350 ps and
+divided-clock flops between 300 and 350 ps, so that every clk_core flop lies
+within 80 ps of every divided-clock flop (350 - 270 and 350 - 300). The
+cross-ratio pairs bind before the 420 ps limit of the divided trees does. The
+divider path (root mux, divider flop, buffer and divided mux) takes about
+120 ps at SS, so the divided trees must be some 120 ps faster below their roots
+than the clk_core tree. Their smaller sink counts (about 2,400 and 2,200 against
+8,900) give two fewer levels, and the clk_core root is delayed by buffers to the
+mean arrival of the divided trees.
+
 The divided trees start one flop later than the clk_core tree, which the 70 ps
 difference between the insertion limits allows for. Quarter-to-core transfers and
 the macro read paths must also meet hold at the FF corner under these limits.
@@ -792,11 +803,16 @@ turns skew into hold margin, which keeps hold buffers out of the 12 um channels.
 
 The clock generator cells are locked beside the clock pins before the trees are
 built, because the tree builder would otherwise move each root driver to the
-middle of its sinks. The divider flops hang on the core mux output, ahead of every
-tree buffer. Leaf clusters hold at most 20 sinks within 20 um, since leaf nets are
-routed on M2 and M3. The trunk nets are routed on M5 to M7 without a wider rule,
-because double width is illegal on M5 and double spacing on the trunk cost the
-router twice its time.
+middle of its sinks. After the trees are built, each buffer whose loads are all
+leaf buffers and whose place lies more than 15 um from the middle of its loads
+is moved there, with the builder's dummy loads. The builder places these buffers
+at H-tree branch points, and with the clk_quarter sinks split between the read
+side and the band, some stood 60 to 100 um from all their loads and drove a long
+wire with the whole load at its far end. The divider flops hang on the core mux
+output, ahead of every tree buffer. Leaf clusters hold at most 20 sinks within
+20 um, since leaf nets are routed on M2 and M3. The trunk nets are routed on M5
+to M7 without a wider rule, because double width is illegal on M5 and double
+spacing on the trunk cost the router twice its time.
 
 The clock buffers are SLVT cells. At about 20 sinks per leaf buffer the trees need
 some 700 cells for the 13,200 flops, about 1% of the cells, a small part of the
@@ -821,15 +837,26 @@ M1     0.018       row                    cell rails
 M2     0.018       row                    cell rails
 M5     0.12        2.7 (2.16 on macros)   rails to M6, macro pins to M6
 M6     0.288       6.48 (4.32 on macros)  M5 to M7
-M7     0.544       10.8 (4.32 on macros)  M6 to M8
+M7     0.544       5.4 (4.32 on macros)   M6 to M8
 M8     2.0         6.0                    mesh under M9
-M9     2.0         10                     feed columns
+M9     2.0         50/7 (7.14)            feed columns
 =====  ==========  =====================  ==================================
 
+The M9 pitch is the densest at which 25 um is an odd number of half pitches
+(seven), so that the VDD and VSS straps alternate and every feed column still
+lies on a strap centre of its own rail. The space between straps is then 1.57 um,
+above the 1 um that the rules require between wide M9 shapes. M8 is at its
+densest already (2 um straps 1 um apart). Most of the drop builds up in the M8
+and M9 mesh around each feed point, where the current of a 2 um square spreads,
+and it is largest over the south of the macro band, where the register files
+draw most of the current and the nearest row of feed points lies 40 um away.
 
 The static IR drop must stay within 3% on each rail at the SS corner (18.9 mV at
 0.63 V), with each macro taken as 1.5 mW (24 mW, or 38 mA, for all sixteen) and
-the standard cells at the activity of the workload.
+the standard cells at the activity of the workload. The analysis takes each
+register file's power from the kit view, which carries its own internal power of
+about 3.7 mW an instance on the workload. That is above the 1.5 mW taken here, so
+the drop is judged conservatively and nothing is added for the macros.
 
 The analysis feeds VDD and VSS at regular arrays of points on M9, each point
 connecting to the nearest M9 strap of its net. With a die of width W and height
@@ -838,7 +865,12 @@ VSS columns alternate 25 um apart. Column k, for k = 0 to 2 floor(W / 50) - 1,
 is at x = W / 2 + 25 (k - floor(W / 50) + 0.5), VDD for even k and VSS for odd k.
 Row j, for j = 0 to floor(H / 50) - 1, is at y = H / 2 + 50 (j - (floor(H / 50) - 1) / 2).
 
-For the die of 206.187 x 130.367 um fixed at RTL freeze this gives the points below.
+The points stand for the chip's supply bumps, taken as a fine-pitch micro-bump
+array of 50 um per rail with the two rails staggered 25 um apart. The array
+follows from the die's size alone, so the block sees the same feed wherever the
+chip places its four mappers, and it gives each rail eight points on this die.
+Feeding the analysis at every top strap instead would show almost no drop. For the die of 206.187 x 130.367 um fixed at RTL freeze
+this gives the points below.
 
 ======  ================================  ================
 Rail    x (um)                            y (um)
@@ -863,9 +895,14 @@ trees by flop count (chains 0 to 9 on clk_core, 10 to 12 on clk_half and 13 to
 15 on clk_quarter), and their lengths are balanced within a tree. In shift mode
 scan_clk drives all three trees. In func mode a scan output shows the last flop
 of its chain, so the scan ports are timed on their chain's clock
-(``interface.rst``, section 2.1). Each chain ends on a flop with a synchronous
-reset that takes priority over its enable, so that every scan output is known
-once the domain's reset has run.
+(interface specification, section 2.1). Each chain ends on a flop whose next
+state is fixed by the logic reset of its own domain (the output of u_rst_core,
+u_rst_half or u_rst_quarter), so that every scan output is known once that reset
+has run. The flop is chosen after global placement by three-valued evaluation of
+the cells' Liberty functions, with the reset net at its asserted level and every
+other net unknown, and it qualifies only if its D input comes out constant. Of
+the qualifying flops of its clock, each chain takes the one nearest to its scan
+output, and the stitch stops with an error if none is left.
 
 13 Sign-off
 ===========

@@ -32,5 +32,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
 export CLOCK_LAYERS         = M5-M7
 
 # Repair after global routing would see both corners at once, and with them
-# the false hold misses of the divided clocks.
+# the false hold misses of the divided clocks. Slew and setup are repaired in
+# a hook of their own instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/grt_repair.tcl

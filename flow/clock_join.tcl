@@ -78,6 +78,75 @@ if {[llength $delay_buffers] > 0} {
 puts "Removed [llength $delay_buffers] delay buffers of the tree builder."
 
 # -----------------------------------------------------------------------------
+# Branch buffers
+# -----------------------------------------------------------------------------
+
+# The builder places each buffer above the leaf level at its H-tree branch
+# point, and with the clk_quarter sinks split between the read side and the
+# macro band some stood 60 to 100 um from all their loads. Each such buffer
+# drove a long wire with its whole load at the far end, and its leaves came out
+# 80 to 150 ps late. It is moved to the middle of its loads, with the builder's
+# dummy loads, so that only its own input net is long.
+proc is_tree_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc drives_registers {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_tree_buffer [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set branch_distance [ord::microns_to_dbu 15.0]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+
+  set loads   {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+    } elseif {[is_tree_buffer $load] && [drives_registers $load]} {
+      lappend loads $load
+    } else {
+      set loads {}
+      break
+    }
+  }
+  if {[llength $loads] == 0} continue
+
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [$load getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set middle_x [expr {$sum_x / [llength $loads]}]
+  set middle_y [expr {$sum_y / [llength $loads]}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $middle_x) + abs($y - $middle_y) <= $branch_distance} continue
+
+  foreach cell [concat [list $inst] $dummies] {
+    $cell setLocation $middle_x $middle_y
+  }
+  incr moved
+}
+puts "Moved $moved branch buffers to the middle of their loads."
+
+# -----------------------------------------------------------------------------
 # Root drivers
 # -----------------------------------------------------------------------------
 

@@ -77,8 +77,7 @@ export NON_SCAN_FLOPS = u_clkgen.* u_rst_*
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL   = $(PROJECT_DIR)/flow/place_guides.tcl
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # Chains per clock, taken in this order for scan_in[0] onwards. The functional

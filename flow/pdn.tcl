@@ -15,15 +15,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The supply is fed at points on M9 in columns that follow from the die width,
 # VDD and VSS alternating 25 um apart. The M9 straps are 2 um wide, the largest
-# width that the deck allows (M9.W.5), and each net has one every 10 um, so
-# that every feed column lies on the centre of a strap of its own net.
+# width that the deck allows (M9.W.5). Each net has one every 50/7 um, the
+# densest pitch at which 25 um is an odd number of half pitches, so that every
+# feed column lies on the centre of a strap of its own net and the space of
+# 1.57 um stays above the deck's 1 um for wide M9.
 set block      [ord::get_db_block]
 set micron     [$block getDbUnitsPerMicron]
 set die_width  [expr {[[$block getDieArea] dx] / double($micron)}]
 set core_x     [expr {[[$block getCoreArea] xMin] / double($micron)}]
 
 set m9_width   2.0
-set m9_pitch   10.0
+set m9_pitch   [expr {50.0 / 7}]
 set vdd_column [expr {$die_width / 2 + 25 * (0.5 - floor($die_width / 50))}]
 set m9_step    [expr {$m9_pitch / 2}]
 set m9_skip    [expr {int(floor(($vdd_column - $core_x - $m9_width / 2) / $m9_step))}]
@@ -40,7 +42,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.56  -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.56  -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 1.2
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
     -pitch $m9_pitch -offset $m9_offset -starts_with $m9_first
