@@ -10,9 +10,9 @@ through it, and only faults that could be shown with a failing case were kept.
 Rows R1 to R15 are the findings of that review and rows S1 to S6 further cases
 found by a second reading of the plan. Rows A1 to A5 are the changes that the
 fixes made to the plan, each entered with the case worked through the changed
-design. Rows I1 to I13 are changes settled during implementation. The
-specification in ``gfpm.rst`` and ``interface.rst`` states the design after all
-of them.
+design. Rows I1 to I15 are changes settled during implementation, and rows I16
+and I17 give the surviving mutants that change no output. The specification and
+the interface specification state the design after all of them.
 
 A testbench run that covers a row is named by its ``+test=`` name, with what it
 does for that row in parentheses. Other checks are named by their script or by
@@ -134,7 +134,7 @@ The findings of the first review are listed below.
        write per core cycle at 80% load.
      - serious
      - No pad, and load counted in words received. Written words stay under
-       0.95 per core cycle for packets of 64 bytes or more (``gfpm.rst``,
+       0.95 per core cycle for packets of 64 bytes or more (specification,
        section 7).
      - ``workload`` (79% load, 64-byte packets included)
    * - R12
@@ -143,7 +143,7 @@ The findings of the first review are listed below.
      - serious
      - NUM_CHANNELS is 12 or 16 only.
      - ``make synth`` at both values (run S1 in ``runs/``). The sizing itself
-       is arithmetic in ``gfpm.rst``, section 1, and every run uses the
+       is arithmetic in specification, section 1, and every run uses the
        default of 12, so the 16-channel build is covered only in part.
    * - R13
      - The phase-enabled captures into clk_core had a setup multiplier without
@@ -165,7 +165,7 @@ The findings of the first review are listed below.
        into the first response after its commit, because its first word must
        be read again.
      - minor
-     - None needed. It is the stream's rule (``gfpm.rst``, section 6.2, rule
+     - None needed. It is the stream's rule (specification, section 6.2, rule
        4).
      - ``offsets``, and the frame-position check of every run
 
@@ -432,7 +432,7 @@ that led to it.
        that sampled the strobe, phase and the divided clocks are the same as
        before the change. A
        strobe that moves the phase gives its irregular cycles up to one core
-       cycle later (``gfpm.rst``, section 2.2).
+       cycle later (specification, section 2.2).
      - ``align`` (six strobes during phase 3 in traffic, each followed by
        responses at their latency, and strobes during phases 0, 1 and 2 under
        rst_half_n and rst_quarter_n while responses are still being sent), with
@@ -465,6 +465,57 @@ that led to it.
      - serious
      - 2 um M9 straps every 10 um for each net with the feed columns on their
        centres, a 2 um M8 mesh at 6 um, a denser M5 and M7, and M5 to M7 straps
-       of each macro's own (``gfpm.rst``, section 11). Wider M9 straps break the
+       of each macro's own (specification, section 11). Wider M9 straps break the
        deck's maximum width of 2 um.
      - The ir check of sign-off.
+   * - I14
+     - Clock tree branches. The tree builder left buffers above the leaf level
+       at their H-tree branch points, and with the clk_quarter sinks split
+       between the read side and the band some stood 60 to 100 um from all
+       their loads. Each drove a long wire with its whole load at the far end,
+       and the clk_quarter tree reached 521 ps at the tree stage against
+       420 ps.
+     - serious
+     - Each such buffer is moved to the middle of its leaf buffers after the
+       tree is built, and the specification states one latency window for the
+       three trees (specification, section 10). Moving the levels above as well
+       made the tree worse and was not kept.
+     - ``clock_report.tcl`` at the tree stage (trial C2) and on the routed
+       database of run B10.
+   * - I15
+     - Write side placement. u_wr_ctrl was placed on three sides of the band,
+       and its entry select reached registers 170 um apart (setup -175 ps at SS
+       in run B9). Held in a region above the band during global placement, the
+       write side came together, but the read side moved beside the band and
+       global routing overflowed on M6 over the east groups (392 overflow).
+     - serious
+     - No region. Long nets are cut at 40 um at placement and repaired again on
+       global-route parasitics. A region for the write side needs the read side
+       held north of the band as well.
+     - Trial G1 (run record G1) and run B10.
+   * - I16
+     - Surviving mutant: a_valid set instead of cleared by core_reset in
+       gfpm_sb_builder.
+     - none
+     - No fix needed, the mutant changes no output. a_valid is forced high
+       only after edges that saw core_reset, and sb_restart registers flush,
+       which includes core_reset, so on those edges every channel's restart
+       is high and accept stays low for channels below NUM_CHANNELS. With
+       channels 12 to 15 on block_channel, accept can rise in the first cycle
+       after the reset, but the op selects no superblock context and the
+       framer drops it (channel_enabled low), writing no state, word or
+       event. Its one-cycle hold on pw_ready falls while core_stop still
+       keeps the packet intake empty.
+     - Port traces of all twelve runs equal to the RTL's, and
+       channel_one_hot firing with assertions on shows that the state is
+       reached.
+   * - I17
+     - Surviving mutant: the frame state's count set to 2 instead of 0 at a
+       GFP-T frame end in gfpm_framer.
+     - none
+     - No fix needed, the mutant changes no output. count is read only by
+       superblock_end and the frame start prediction, and both act only with
+       in_frame or skipping set. Every update that sets either is a frame
+       start, which writes count to 0, and a disable clears the whole state,
+       so the changed value is never read.
+     - Port traces of all twelve runs equal to the RTL's.

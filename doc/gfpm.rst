@@ -15,7 +15,7 @@ east edge reads one 256-bit word per clk_quarter cycle. Configuration and
 per-channel counters are reached through an AXI4-Lite slave on clk_half.
 
 The block is implemented flat with top module ``gfpm`` in ASAP7 at 1.0625 GHz.
-Ports and registers are specified in ``interface.rst``. The one parameter is
+Ports and registers are specified in the interface specification. The one parameter is
 given below.
 
 ============  =======  ======  ==========================
@@ -426,7 +426,7 @@ oversize if the first byte past 1,016 lies in a buffer word at or before the
 first unreleased word, that is if the frame started at most one word after the
 release pointer, and as overflow otherwise. A frame cut by a pkt_sop, or by a
 beat of another channel, is counted in CNT_DROP. The outcome of every refused or
-malformed packet at the port is given in ``interface.rst``, section 4.2.
+malformed packet at the port is given in the interface specification, section 4.2.
 
 A drop returns the write pointer, the partial word and the scrambler state to
 their values at the channel's last commit and discards the held header words.
@@ -472,7 +472,7 @@ are kept.
 ----------------
 
 Every accepted request gets one response, in request order, at the fixed latency
-given in ``interface.rst``, section 5. For a request the read side reads the four
+given in the interface specification, section 5. For a request the read side reads the four
 macros of the channel's group, each at its own row, and enables only words below
 pub_written. Committed bytes of the word pub_written are taken from pub_partial.
 The read side keeps one 64-bit residue word per channel, the word that holds its
@@ -520,7 +520,7 @@ stream. It follows the rules below.
 
 Whether a frame follows the previous frame directly or after idle frames depends
 on when it was committed and when it was requested, and both are valid streams.
-Case S1 of ``design_review.rst`` works rule 5 through.
+Case S1 of the design review works rule 5 through.
 
 6.3 Read-side clear
 -------------------

@@ -6,7 +6,7 @@ Vercelli-GFPM ports and registers
 =============
 
 Every output of gfpm comes straight from a flop. Clock and reset behaviour, the
-GFP formats and the output stream rules are specified in ``gfpm.rst``, and this
+GFP formats and the output stream rules are specified in the block specification, and this
 document refers to its sections.
 
 Bytes of the GFP stream are sent in increasing order, each most significant bit
@@ -38,7 +38,7 @@ timed against scan_clk (10 ns) instead.
 clk_half and clk_quarter are not ports. Neighbouring blocks divide the same
 clk_core from the same clk_align strobe, so that every fourth core edge after the
 one at which the strobe is sampled is a clk_quarter edge, and every second one a
-clk_half edge (``gfpm.rst``, section 2.2). The pkt, axi and odu ports are timed
+clk_half edge (specification, section 2.2). The pkt, axi and odu ports are timed
 on these edges.
 
 2 Ports
@@ -71,7 +71,7 @@ scan_out[15:13]   out  3      clk_quarter  out 1500  out 3000  outputs of chains
 
 clk_align comes from the chip clock controller. Like the client inputs it is
 captured by an ordinary clk_core register, so it takes the client interface's
-budget (``gfpm.rst``, section 2.2). The reset inputs go only to two-flop
+budget (specification, section 2.2). The reset inputs go only to two-flop
 synchronizers and are timed to reach them within one period of their own clock
 in func mode and of scan_clk in shift mode. Each scan chain holds the flops of
 one clock tree, and in func mode a scan output shows the last flop of its chain,
@@ -167,10 +167,10 @@ cycle that is taken is processed in full.
 A cycle for a channel that is disabled, in GFP-F mode or numbered NUM_CHANNELS or
 above is discarded and counted once in CNT_DISCARD. A cycle that arrives while the
 clk_core port stop is asserted, or while rst_quarter_n is emptying the buffers,
-is ignored and not counted (``gfpm.rst``, section 8).
+is ignored and not counted (specification, section 8).
 
 Eight consecutive taken cycles of a channel form one superblock and 8N of them one
-frame (``gfpm.rst``, section 4.3). Characters with cli_viol set, or with cli_ctrl
+frame (specification, section 4.3). Characters with cli_viol set, or with cli_ctrl
 set and an unknown value, are sent as 10B_ERR and counted in CNT_VIOL once per
 block.
 
@@ -184,7 +184,7 @@ A beat is transferred at a clk_half edge at which pkt_valid and pkt_ready are bo
 high. The block does not need pkt_valid or the beat to stay unchanged while
 pkt_ready is low. pkt_ready is registered. It is low while the clk_half port stop
 or the clk_core port stop is asserted, when the packet intake is nearly full, and
-while a new packet waits for held header words to be written (``gfpm.rst``,
+while a new packet waits for held header words to be written (specification,
 section 5.4).
 
 A packet is the run of beats from a beat with pkt_sop to a beat with pkt_eop,
@@ -197,7 +197,7 @@ ignored on other beats. The bytes beyond the valid ones may hold any value.
 
 The packet intake splits each beat into two 64-bit words, bytes 0 to 7 and bytes
 8 to 15. A pkt_eop beat with 8 or fewer valid bytes gives one word. These words
-are the packet words counted in CNT_DISCARD and in the load (``gfpm.rst``,
+are the packet words counted in CNT_DISCARD and in the load (specification,
 section 7).
 
 4.2 Malformed and refused packets
@@ -230,7 +230,7 @@ word.
      - The frame is dropped and counted in CNT_DROP. The rest of the packet is
        discarded without a count.
    * - Oversize and no room at the same word
-     - Counted once, as oversize or as overflow by the rule of ``gfpm.rst``,
+     - Counted once, as oversize or as overflow by the rule of the block specification,
        section 5.5.
    * - Packet for a channel that is disabled, in GFP-T mode or numbered
        NUM_CHANNELS or above
@@ -255,10 +255,10 @@ channel may be requested at consecutive edges. Every request taken gets exactly
 one response, in request order, and each response continues the channel's stream
 where the previous response for that channel ended. odu_rsp_valid is low in every
 cycle that carries no response, and odu_rsp_channel and odu_rsp_data have no
-meaning then. The content of the stream follows the rules of ``gfpm.rst``,
+meaning then. The content of the stream follows the rules of the block specification,
 section 6.2.
 
-A reset restarts the streams (``gfpm.rst``, section 6.3). After rst_quarter_n
+A reset restarts the streams (specification, section 6.3). After rst_quarter_n
 every channel's stream resumes at idle phase 0, so an idle frame that was partly
 sent is cut. After rst_core_n a channel that was between frames resumes at its
 idle phase, and every other channel at idle phase 0.
@@ -266,7 +266,7 @@ idle phase, and every other channel at idle phase 0.
 A request for a channel numbered NUM_CHANNELS or above is answered with eight
 whole idle frames (B6 AB 31 E0, repeated from byte 0), and odu_rsp_channel echoes
 the requested number. A request that arrives while the clk_quarter port stop is
-asserted is ignored and gets no response (``gfpm.rst``, section 8.1).
+asserted is ignored and gets no response (specification, section 8.1).
 
 6 Register port
 ===============
@@ -343,7 +343,7 @@ The framer takes mode, N, fcs and UPI at each frame start. They must be changed
 only while the channel is disabled, or in the same write that enables it.
 Clearing enable drops the channel's uncommitted frame without a count, keeps its
 committed frames, which are still sent, and discards its later input with a count
-in CNT_DISCARD (``gfpm.rst``, section 5.6).
+in CNT_DISCARD (specification, section 5.6).
 
 Counters are 32 bits wide and stop at FFFFFFFF. Their events come from clk_core
 and reach clk_half through phase-rule registers, up to two events of each counter
@@ -353,7 +353,8 @@ in one clk_half cycle (four for CNT_DISCARD). No event is lost or counted twice.
 =====================
 
 The table below gives the outcome wherever two requests can meet on one address
-or resource, and states where the order is free.
+or resource, and states where the order is free. Section 9 gives the cases to
+the cycle, with the testbench run that checks each.
 
 .. list-table::
    :header-rows: 1
@@ -367,17 +368,17 @@ or resource, and states where the order is free.
    * - ODU requests for one channel at consecutive clk_quarter edges
      - Answered in order, each continuing the stream where the previous one
        ended. Where idle frames fall depends on when frames were committed,
-       within the rules of ``gfpm.rst``, section 6.2.
+       within the rules of specification, section 6.2.
    * - A read and a write of one buffer row
      - Never in the same core cycle. The write side writes only released rows
-       and the read side reads only written words (``gfpm.rst``, section 6.1).
+       and the read side reads only written words (specification, section 6.1).
    * - A client cycle and a packet word in one core cycle
      - The client block is processed and the packet word waits, with pkt_ready
        holding the port back. Nothing is lost. When both are discarded, both are
        counted in CNT_DISCARD.
    * - A cycle's own words and a held GFP-F header word on one lane
      - The cycle's own words are written and the held word takes a later free
-       lane (``gfpm.rst``, section 5.4). While held words of two frames wait,
+       lane (specification, section 5.4). While held words of two frames wait,
        the next pkt_sop waits too.
    * - An AXI write and a counter event on one counter in one clk_half cycle
      - The clear is applied first and the events of that cycle are added after
@@ -422,3 +423,196 @@ or resource, and states where the order is free.
    * - clk_align moving the phase while rst_half_n or rst_quarter_n is released
      - Not allowed. The divided clocks can have short cycles, and the outcome
        is undefined until both resets have been applied again.
+
+9 Conflict cases
+================
+
+This section refines section 8 to the cycle, as the RTL behaves, for every case
+in which two requests meet on one register, counter, channel or port. Edges E1
+to E7 and R1 to R5 are those of section 8.1 of the block specification, in the
+clock of the reset named. H is the clk_half edge at which axi_bvalid rises for
+a write, on which the register takes its new value. A client cycle is said to
+be sampled at the clk_core edge that takes it from the port. Each case names
+the testbench run that checks it by its ``+test=`` name, with what the run does
+in parentheses, or says why it cannot be seen at the ports.
+
+9.1 Register port
+-----------------
+
+A read is taken at one clk_half edge and samples its register at the next. The
+cases of the register port are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - Two writes to one register in the same cycle
+     - Cannot occur. The port takes one write at a time and raises axi_awready
+       again only when no write response is pending or it is being taken.
+     - Not visible at the ports, because they carry one write at a time.
+   * - Two writes to one register back to back
+     - Applied in the order taken. Bytes strobed by the second write replace
+       those of the first, and the other bytes keep the first write's value.
+     - ``axi`` (two writes queued together with different strobes)
+   * - A read of a register taken before a write of it
+     - The read returns the old value.
+     - ``axi`` (reads taken two and one clk_half edges before the write)
+   * - A read and a write of one register taken at the same edge
+     - The read returns the old value. Section 8 leaves the order free.
+     - ``axi`` (read and write taken together)
+   * - A read taken one or more edges after a write of the same register
+     - The read returns the new value, also when it is taken before
+       axi_bvalid is seen.
+     - ``axi`` (reads taken one and two edges after the write)
+   * - A read of a counter while its events arrive
+     - The read returns the count without the events added on the edge at
+       which it samples the counter. Those events are counted. Section 8
+       leaves the order free.
+     - ``axi`` (CNT_DISCARD and CNT_VIOL read while events arrive in every
+       clk_half cycle, and read again once they stop)
+   * - A clearing write and events of the same counter in one clk_half cycle
+     - The counter is cleared and then holds the events of that cycle (1 or 2,
+       up to 4 for CNT_DISCARD). No event is lost or counted twice.
+     - ``axi`` (a read taken with the clear and a read after the events stop
+       add up to exactly the events sent)
+   * - A read and a clearing write of one counter taken at the same edge
+     - The read returns the count up to the clear, and the count after the
+       clear starts with the events of the clearing edge.
+     - ``axi`` (as above)
+   * - A counter at FFFFFFFF and an event
+     - The counter stays at FFFFFFFF. A clear in the same cycle leaves that
+       cycle's events, as in any other cycle.
+     - Not reached by the testbench, because 2^32 events take at least 2^30
+       clk_half cycles.
+   * - A client discard and a packet discard in one core cycle
+     - Both are counted. CNT_DISCARD takes up to four events in one clk_half
+       cycle.
+     - ``axi`` (client cycles and packet words of one disabled channel in the
+       same cycles)
+   * - A write or read while the rst_half_n port stop is asserted
+     - Not taken, because the ready outputs are low. A write response owed at
+       the port stop is kept until the logic reset.
+     - ``axi`` (writes around rst_half_n, and bready held low through it)
+   * - A write or read while rst_core_n or rst_quarter_n is applied
+     - Taken and answered. Configuration and counters are kept.
+     - ``resets`` (ID read during rst_core_n, CNT_DISCARD counted through both
+       resets) and ``reset_minimum``
+
+9.2 Configuration and channel traffic
+-------------------------------------
+
+The cases in which a register write or a request meets the traffic of a channel
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - A write of CH_CFG that sets enable while client cycles of the channel
+       arrive
+     - A cycle sampled at H or earlier meets the old value and is counted in
+       CNT_DISCARD. A cycle sampled from the next core edge on meets the new
+       value, and the first of them starts the channel's first frame.
+     - ``disable`` (a client cycle of the channel in every core cycle through
+       the write)
+   * - A write of CH_CFG that clears enable while client cycles of the
+       channel arrive
+     - A cycle sampled after H is counted in CNT_DISCARD. The frame that is
+       not committed at that point is dropped without a count, and a frame
+       whose last block was sampled up to four core cycles before H is among
+       them. Committed frames are kept and sent.
+     - ``disable`` (as above, and frames whose last block is sampled two to
+       four core cycles before H)
+   * - A write of CH_CFG that sets or clears enable while packets of the
+       channel arrive
+     - A packet word meets the configuration when it leaves the packet
+       intake, which holds up to four beats, so a beat taken at the port just
+       before H can meet the new value. A packet open at the disable is
+       dropped without a count, and the rest of its words are counted in
+       CNT_DISCARD.
+     - ``disable`` (a packet open at the disable). The edge is not checked to
+       the cycle.
+   * - A write of CH_CFG that changes mode, N, fcs or UPI of an enabled
+       channel
+     - Not allowed (section 7). The RTL takes UPI and the PFI bit at the
+       frame start, but N at each superblock end, fcs again at the pkt_eop
+       word and mode at every client cycle and packet word, so the frame in
+       progress can come out malformed.
+     - Not checked, because the case is outside the specification.
+   * - An ODU request for a disabled channel
+     - The channel's committed frames are sent whole, then idle frames in one
+       idle phase. With an empty buffer only idle frames are sent, from the
+       channel's idle phase.
+     - ``disable`` (requests made only after the disable)
+   * - A client block and a packet word in one core cycle
+     - The block is taken and the packet word waits, with pkt_ready holding
+       the port back.
+     - ``workload`` (both ports loaded to 79%) and ``vectors``
+   * - Frame ends of several channels in consecutive core cycles
+     - Each commit is written and counted on its own channel. The framer
+       serves one channel per core cycle, so a counter takes at most two
+       events in one clk_half cycle.
+     - ``burst``
+   * - A cycle's own words and a held GFP-F header word on one write lane
+     - The own words are written and the held word takes a later free lane
+       (block specification, section 5.4).
+     - ``frames``, ``offsets`` and ``vectors`` check every frame whole. The
+       lane taken is not visible at the ports.
+   * - A read and a write of one buffer row
+     - Never in the same core cycle.
+     - Not visible at the ports, because the write side writes only released
+       rows. The row_conflict assertion checks it in every run.
+   * - pkt_sop of any channel while a packet is open
+     - The open frame is dropped and counted in CNT_DROP, as in section 4.2.
+     - ``errors``
+
+9.3 Requests during resets
+--------------------------
+
+The cases in which a request meets a reset are listed below. K is the first
+clk_quarter edge after the core edge at or after E3 of rst_core_n that begins
+phase 1, on which core_reset_qpub takes the port stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - A client cycle while rst_core_n is applied
+     - A cycle sampled at E1 or earlier, or at R4 or later, is processed. A
+       cycle sampled from E2 to R3 is ignored and not counted.
+     - ``resets`` (a cycle of a disabled channel in every core cycle, the
+       reset asserted in each phase)
+   * - A client cycle while rst_quarter_n is applied
+     - A cycle sampled from the core edge after E2 up to R4, both counted in
+       clk_quarter edges, is ignored and not counted. A cycle of a disabled
+       channel sampled later is counted, although the buffers are emptied for
+       up to four more core cycles.
+     - ``resets`` (as above)
+   * - An ODU request while rst_core_n takes effect
+     - A request sampled at K - 1 or later is answered with idle frames, from
+       idle phase 0 for a channel that was inside a frame. A request sampled
+       at K - 2 or earlier is answered from the buffer.
+     - ``resets`` (a channel with a backlog of frames requested at every
+       clk_quarter edge, the reset asserted in each phase)
+   * - An ODU request while the clk_quarter port stop is asserted
+     - Ignored, with no response. Once the last response taken before the
+       port stop has been presented, odu_rsp_channel and odu_rsp_data are zero
+       while the logic reset acts, and stay zero until the next response.
+     - ``resets`` (requests around the port stop, and the outputs read after
+       rst_quarter_n) and ``reset_minimum``. Every run reads the outputs after
+       the power-up reset.
+   * - A packet beat while the clk_core or clk_half port stop is asserted
+     - Not taken, because pkt_ready is low.
+     - ``resets`` and ``reset_minimum``
+   * - clk_align moving the phase while rst_half_n or rst_quarter_n is released
+     - Not allowed (section 8).
+     - ``align`` (phase moved only while both resets are asserted)
