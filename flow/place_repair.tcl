@@ -9,9 +9,11 @@ report_worst_slack -max
 report_tns
 
 # Nets left at up to 113 um from one buffer broke the slew limit once routed
-# on M2 and M3, where the placement estimate had passed them. Wires are cut at
-# 40 um, with margin on slew and capacitance for the routed parasitics.
-repair_design -max_wire_length 40 -slew_margin 20 -cap_margin 20
+# on M2 and M3, where the placement estimate had passed them, so slew and
+# capacitance get a margin here and are repaired again on global-route
+# parasitics. A wire length limit of 40 um put its buffers into the channels
+# between register files, and global routing overflowed there.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 estimate_parasitics -placement
