@@ -174,7 +174,7 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 # (setup or slew at SS, hold at FF, hold at TT), up to ECO_MAX passes in all.
 # The last pass becomes the routed database of the final stage.
 ECO_FIRST  = SS FF
-ECO_MAX    = 4
+ECO_MAX    = 3
 ECO_TARGET = run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SDC=constraints/gfpm_eco.sdc
 ECO_JUDGE  = run RUN_SCRIPT=$(CURDIR)/flow/eco_judge.tcl ECO_SDC=constraints/gfpm_eco.sdc
 ECO_LOGS   = $(BUILD_DIR)/logs/asap7/gfpm/$(FLOW_VARIANT)
