@@ -3,18 +3,19 @@ Implementation runs
 ====================
 
 Every run below was made with ``make`` from the commit named in its record, on
-8 threads. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
-derates and 30 ps setup uncertainty, placement parasitics and ideal clocks,
-read one mode per session by ``scripts/report_timing.tcl``. Area is the
-placed standard-cell area without taps. Overflow and DRC apply from global and
-detailed routing on. Run B4 gives its tree timing at SS (setup) and FF (hold)
-with placement parasitics, its global-route overflow and the violations after
-the first detailed-routing iteration, which did not converge. Runs B8 and B9
-give sign-off's figures (extracted parasitics, each corner alone), and their DRC
-column is sign-off's deck. Trials T0 to T9 and the grid estimates P1 were made
-on copies of a database, not by ``make``. Run B6 was routed
-from the B4 tree database by a trial script rather than ``make``, and its DRC
-figure is the count left at the end of detailed routing.
+8 threads. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates
+and 30 ps setup uncertainty, placement parasitics and ideal clocks, read one
+mode per session by ``scripts/report_timing.tcl``. Area is the placed standard-
+cell area without taps. Overflow and DRC apply from global and detailed routing
+on. Run B4 gives its tree timing at SS (setup) and FF (hold) with placement
+parasitics, its global-route overflow and the violations after the first
+detailed-routing iteration, which did not converge. Runs B8 and B9 give sign-
+off's figures (extracted parasitics, each corner alone), and their DRC column
+is sign-off's deck. Trials T0 to T9, C2 and G1 and the grid estimates P1 and P2
+were made on copies of a database, not by ``make``, and G1 and B10 give their
+placement WNS after setup repair. Run B6 was routed from the B4 tree database
+by a trial script rather than ``make``, and its DRC figure is the count left at
+the end of detailed routing.
 
 The table below lists every run that decided something.
 
@@ -37,6 +38,10 @@ T0-9  cts     12           n/a          n/a           n/a       n/a       n/a   
 P1    grid    12           n/a          n/a           n/a       n/a       n/a      n/a         p1_power_grid.rst
 B8    final   12           -175.3       -9,527        -41.0 FF  0         M9.W.5   11,509      b8_second_signoff.rst
 B9    final   12           -175.5       -9,540        -41.2 FF  0         0        11,509      b8_second_signoff.rst
+G1    grt     12           0.0          0             n/a       392       n/a      n/a         g1_write_side_region.rst
+C2    cts     12           n/a          n/a           n/a       n/a       n/a      n/a         c2_branch_buffers.rst
+P2    grid    12           n/a          n/a           n/a       n/a       n/a      n/a         p2_grid_pitch.rst
+B10   grt     12           0.6          0             n/a       677       n/a      n/a         b10_global_route_overflow.rst
 ====  ======  ===========  ===========  ============  ========  ========  =======  ==========  =========
 
 The picture ``routed_b8.png`` shows run B9 (its cells are those of B8), and
