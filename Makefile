@@ -174,7 +174,7 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 # (setup or slew at SS, hold at FF, hold at TT), up to ECO_MAX passes in all.
 # The last pass becomes the routed database of the final stage.
 ECO_FIRST  = SS FF
-ECO_MAX    = 3
+ECO_MAX    = 2
 ECO_TARGET = run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SDC=constraints/gfpm_eco.sdc
 ECO_JUDGE  = run RUN_SCRIPT=$(CURDIR)/flow/eco_judge.tcl ECO_SDC=constraints/gfpm_eco.sdc
 ECO_LOGS   = $(BUILD_DIR)/logs/asap7/gfpm/$(FLOW_VARIANT)
@@ -190,6 +190,7 @@ eco-passes:
 	    for corner in $$queue; do \
 	        pass=$$((pass + 1)); output=$(abspath $(RESULTS))/5_4_eco_$${pass}_$$corner.odb; \
 	        $(ORFS) $(BACKEND_FLAGS) $(ECO_TARGET) RUN_LOG_NAME_STEM=5_4_eco_$${pass}_$$corner \
+	            ECO_LOG=$(abspath $(ECO_LOGS))/5_4_eco_$${pass}_$$corner.log \
 	            ECO_CORNER=$$corner ODB_IN=$$input ODB_OUT=$$output || exit 1; \
 	        input=$$output; \
 	    done; \

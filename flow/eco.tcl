@@ -179,9 +179,36 @@ puts "ECO $corner nets rerouted $rerouted"
 
 global_route -end_incremental
 
-# A pass that changed nothing keeps the routing as it is.
+# A pass that changed nothing keeps the routing as it is. The router can stop
+# with DRT-1231 on a pin of an untouched cell next to a new one, which has
+# lost its access point. The wires of that cell's nets are then destroyed too,
+# and the route is run again.
+proc inaccessible_pin {} {
+  set log [open $::env(ECO_LOG)]
+  set text [read $log]
+  close $log
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  return [lindex $pins end]
+}
+
 if {$rerouted > 0} {
-  detailed_route -output_drc $stem.drc.rpt -verbose 1
+  for {set attempt 1} {[catch {detailed_route -output_drc $stem.drc.rpt -verbose 1} message]} {incr attempt} {
+    set pin [inaccessible_pin]
+    if {$attempt > 5 || $pin eq ""} {
+      error $message
+    }
+    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    if {$inst eq "NULL"} {
+      error "ECO cannot find the cell of $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO $corner routing again without the wires of [$inst getName] ($pin)"
+  }
   set report [open $stem.drc.rpt]
   set violations [regexp -all -line {^violation type} [read $report]]
   close $report
