@@ -79,14 +79,14 @@ M7 is the top signal layer of the block.
 
 The block has one supply domain with the rails VDD and VSS. Its supply pins are
 the M9 straps of the grid, which are listed below. The M9 straps of the two rails
-alternate 5 um apart.
+alternate 25/7 um (3.571 um) apart.
 
-====  =====  =====  ==========  =======================  =================
-Rail  Layer  Count  Width (um)  Centres x (um)           Extent y (um)
-====  =====  =====  ==========  =======================  =================
-VDD   M9     20     2.0         5.594 + 10k, k 0 to 19   2.151 to 128.259
-VSS   M9     20     2.0         10.594 + 10k, k 0 to 19  2.151 to 128.259
-====  =====  =====  ==========  =======================  =================
+====  =====  =====  ==========  =========================  =================
+Rail  Layer  Count  Width (um)  Centres x (um)             Extent y (um)
+====  =====  =====  ==========  =========================  =================
+VDD   M9     28     2.0         8.450 + 50k/7, k 0 to 27   2.151 to 128.259
+VSS   M9     28     2.0         4.879 + 50k/7, k 0 to 27   2.151 to 128.259
+====  =====  =====  ==========  =========================  =================
 
 The register files have their supply pins on M4 and are joined to the M8 mesh by
 M5, M6 and M7 straps of their own. The full grid is given in the specification,
@@ -256,8 +256,9 @@ VSS     40.594, 90.594, 140.594, 190.594  40.183, 90.183
 ======  ================================  ================
 
 The M9 straps are 2 um wide, the largest width that the rules allow, and repeat
-every 10 um for each rail, so that every feed column lies on the centre of a
-strap of its own rail. That is why the supply pins of section 1.3 have this
+every 50/7 um (7.143 um) for each rail, the densest pitch at which every feed
+column still lies on the centre of a strap of its own rail (within 1 nm of the
+grid). That is why the supply pins of section 1.3 have this
 pitch.
 
 The static IR drop must stay within 3% on each rail at the SS corner (18.9 mV at

@@ -23,15 +23,15 @@ threads), with arrivals read by ``scripts/clock_report.tcl`` at SS in func mode
 on placement parasitics (the platform's clock wire of 51 ohm/um). These are
 estimates for comparison, not sign-off figures.
 
-==================================================  =============  =============  =============  =========
-Trial                                               clk_core (ps)  clk_half (ps)  clk_quarter    Pairs
-                                                                                  (ps)           over 80
-==================================================  =============  =============  =============  =========
-tree as in B9                                       294.9 to 381.0 311.3 to 347.0 338.2 to 521.5 8,315
-leaf-parent buffers moved to their loads (20)       294.6 to 376.5 311.3 to 349.1 339.4 to 439.3 8,667
-the same for two levels                             296.7 to 387.9 311.3 to 347.0 331.1 to 541.9 2,489
-the same for three levels                           296.7 to 393.6 309.0 to 341.3 359.6 to 543.6 17,080
-==================================================  =============  =============  =============  =========
+=============================================  ==============  ==============  ==============  =======
+Trial                                          clk_core (ps)   clk_half (ps)   clk_quarter     Pairs
+                                                                               (ps)            over 80
+=============================================  ==============  ==============  ==============  =======
+tree as in B9                                  294.9 to 381.0  311.3 to 347.0  338.2 to 521.5  8,315
+leaf-parent buffers moved to their loads (20)  294.6 to 376.5  311.3 to 349.1  339.4 to 439.3  8,667
+the same for two levels                        296.7 to 387.9  311.3 to 347.0  331.1 to 541.9  2,489
+the same for three levels                      296.7 to 393.6  309.0 to 341.3  359.6 to 543.6  17,080
+=============================================  ==============  ==============  ==============  =======
 
 Moving each buffer whose loads are all leaf buffers to the middle of its loads,
 when it stood more than 15 um away, took the latest clk_quarter sink from 521.5

@@ -123,9 +123,9 @@ result and may be a link to a cache folder.
 | `make ci` | the test command: model tests, `signoff run signoff/gfpm.toml --only lock,design,bench,coverage,mutants`, the flow to detailed placement, the floorplan and placed-database checks, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages, each redone only when the content of its inputs changes |
 | `make check`, `make timing` | floorplan and scan targets, and placed timing per mode |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make views` | clock tree, routing, repair after routing, GDS and hand-off views |
-| `make grid-eco` | rebuilds the supply grid of the routed database with the current grid script, then GDS and views |
-| `make signoff` | the full `signoff run` (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) and the project's own checks (clock insertion, skew and cross-ratio pairs per mode and corner, SLVT share, scan shift through every chain, four-state reset) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global routing with slew and setup repair, detailed routing, repair after routing (passes judged at SS, TT and FF), GDS |
+| `make views` | hand-off views in `build/flow/views/base`: GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, stand-alone SDC of both modes checked against the sources, the cross-ratio skew report at SS and FF with its summary, and a manifest |
+| `make signoff` | every stage from synthesis to GDS and views, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) and the project's own checks (clock insertion, skew and cross-ratio pairs per mode and corner, SLVT share, scan shift through every chain, four-state reset) |
 | `make model-test` | the reference model's unit tests |
 
 ## Repository
