@@ -197,7 +197,7 @@ if {$rerouted > 0} {
     if {$attempt > 5 || $pin eq ""} {
       error $message
     }
-    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    set inst [$block findInst [file dirname $pin]]
     if {$inst eq "NULL"} {
       error "ECO cannot find the cell of $pin"
     }
