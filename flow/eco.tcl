@@ -155,7 +155,20 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+# New cells keep one site clear on each side, so that they do not take the
+# pin access of their neighbours.
+set new_cells [lmap name [dict keys $added] {get_cells $name}]
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances $new_cells -left 1 -right 1
+}
+if {[catch {detailed_placement} message]} {
+  puts "ECO $corner legalized again without padding: $message"
+  set_placement_padding -global -left 0 -right 0
+  if {[llength $new_cells] > 0} {
+    set_placement_padding -instances $new_cells -left 0 -right 0
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -180,34 +193,16 @@ puts "ECO $corner nets rerouted $rerouted"
 global_route -end_incremental
 
 # A pass that changed nothing keeps the routing as it is. The router can stop
-# with DRT-1231 on a pin of an untouched cell next to a new one, which has
-# lost its access point. The wires of that cell's nets are then destroyed too,
-# and the route is run again.
-proc inaccessible_pin {} {
-  set log [open $::env(ECO_LOG)]
-  set text [read $log]
-  close $log
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  return [lindex $pins end]
-}
-
+# with DRT-1231 on a pin of an untouched cell next to a new one, which has lost
+# its access point. Run again on the partly routed database, the router then
+# kept 729 violations, so such a pass is dropped whole and its input database
+# is passed on.
 if {$rerouted > 0} {
-  for {set attempt 1} {[catch {detailed_route -output_drc $stem.drc.rpt -verbose 1} message]} {incr attempt} {
-    set pin [inaccessible_pin]
-    if {$attempt > 5 || $pin eq ""} {
-      error $message
-    }
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "ECO cannot find the cell of $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "ECO $corner routing again without the wires of [$inst getName] ($pin)"
+  if {[catch {detailed_route -output_drc $stem.drc.rpt -verbose 1} message]} {
+    puts "ECO $corner pass dropped, the router stopped: $message"
+    file copy -force $::env(ODB_IN) $::env(ODB_OUT)
+    file copy -force $stem.before.spef $stem.after.spef
+    exit 0
   }
   set report [open $stem.drc.rpt]
   set violations [regexp -all -line {^violation type} [read $report]]
