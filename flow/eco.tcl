@@ -157,7 +157,7 @@ foreach inst [$block getInsts] {
 }
 # New cells keep one site clear on each side, so that they do not take the
 # pin access of their neighbours.
-set new_cells [lmap name [dict keys $added] {get_cells -quiet $name}]
+set new_cells [get_cells -quiet [dict keys $added]]
 if {[llength $new_cells] > 0} {
   set_placement_padding -instances $new_cells -left 1 -right 1
 }
