@@ -9,7 +9,7 @@ mode per session by ``scripts/report_timing.tcl``. Area is the placed standard-
 cell area without taps. Overflow and DRC apply from global and detailed routing
 on. Run B4 gives its tree timing at SS (setup) and FF (hold) with placement
 parasitics, its global-route overflow and the violations after the first
-detailed-routing iteration, which did not converge. Runs B8 and B9 give sign-
+detailed-routing iteration, which did not converge. Runs B8, B9 and B11 give sign-
 off's figures (extracted parasitics, each corner alone), and their DRC column
 is sign-off's deck. Trials T0 to T9, C2 and G1 and the grid estimates P1 and P2
 were made on copies of a database, not by ``make``, and G1 and B10 give their
@@ -42,8 +42,10 @@ G1    grt     12           0.0          0             n/a       392       n/a   
 C2    cts     12           n/a          n/a           n/a       n/a       n/a      n/a         c2_branch_buffers.rst
 P2    grid    12           n/a          n/a           n/a       n/a       n/a      n/a         p2_grid_pitch.rst
 B10   grt     12           0.6          0             n/a       677       n/a      n/a         b10_global_route_overflow.rst
+B11   final   12           -14.6        -163          -120.8 FF 0         0        11,598      b11_release_run.rst
 ====  ======  ===========  ===========  ============  ========  ========  =======  ==========  =========
 
-The picture ``routed_b8.png`` shows run B9 (its cells are those of B8), and
-``placed_r6.png`` shows run R6, with cells coloured by unit and the
-register files in dark grey. It is written by ``scripts/layout_picture.py``.
+The picture ``routed_b11.png`` shows run B11, the release run.
+``routed_b8.png`` shows run B9 (its cells are those of B8), and
+``placed_r6.png`` shows run R6, with cells coloured by unit and the register
+files in dark grey. It is written by ``scripts/layout_picture.py``.

@@ -8,26 +8,26 @@ files, and returns 256-bit words to the ODU mapper on the east edge. It is one
 flat ASAP7 block, `gfpm`, clocked at 1.0625 GHz with on-block divide-by-2 and
 divide-by-4 clocks, 12 channels, 16 register-file macros and about 77,000
 standard cells. The specification is [doc/gfpm.rst](doc/gfpm.rst), the ports
-and registers are in [doc/interface.rst](doc/interface.rst), and the review of
-the plan is [doc/design_review.rst](doc/design_review.rst).
+and registers are in [doc/interface.rst](doc/interface.rst), the integration
+notes are in [doc/integration.rst](doc/integration.rst), and the review of the
+plan is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed database of run B9, cells coloured by unit, register files dark grey](runs/routed_b8.png)
+![Routed database of run B11, cells coloured by unit, register files dark grey](runs/routed_b11.png)
 
 ## Status
 
-The design is **not signed off**: the verdict of run B9 is SIGNOFF OPEN, with
-25 checks passing and every miss on the pending list. RTL freeze is declared
-below. The full `signoff run` of run B9 ran in both modes on the routed, GDS-streamed database
-(`make` from synthesis to GDS with the flow of commit 0a9cb26, then the supply
-grid rebuilt on the routed database by `make grid-eco` with commit 6c3ad0a).
-Routing, DRC, LVS, the RTL comparison, equivalence, gate simulation of both
-netlists, structure, crossings, power, placement, grid, macros, the bench
-checks and the constraint checks pass. Setup at SS, hold at TT and FF, port
-skew of two clk_core port registers, signal slew and IR drop are open and stand
-in `signoff/pending` with their figures and causes. The three worst open
-classes are slew and setup on long buffered nets that the repair after routing
-judges by placement estimates, the clock trees' insertion and skew, and the IR
-drop with M9 straps at their legal width. `make ci` steps pass on this build.
+The design is **not signed off**. Release 1.0 is run B11: one `make signoff`
+from an empty build folder in a clean clone, whose every stage input equals
+commit 6b07cd7 and whose sign-off ran at commit f2e8bca (pending list only
+changed), recorded in [runs/b11_release_run.rst](runs/b11_release_run.rst).
+The first sign-off of the build gave SIGNOFF FAIL only because the pending list
+still held the IR row and lacked the shift-mode output hold rows.
+
+Setup at SS, hold at every corner, port-register skew, signal slew and the
+clock trees' insertion and skew stay open and stand in `signoff/pending` with
+their figures and causes. IR drop, DRC, LVS, the RTL comparison, equivalence,
+gate simulation, crossings, the bench, coverage and mutants pass, and so do the
+project's scan-shift, SLVT and four-state reset checks on the final netlist.
 
 ### RTL freeze
 
@@ -39,77 +39,75 @@ failing test.
 
 ### Targets against measured results
 
-Figures are from run B9 unless named otherwise (SS is 0.63 V and 100 C, with
-extracted parasitics and 5% OCV).
+Figures are from run B11 (SS is 0.63 V and 100 C, with extracted parasitics
+and 5% OCV), except where another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS, func | >= 0 ps | SS -175.5 ps, 232 endpoints (open); TT +78.4 ps; FF +232.2 ps | B9 |
-| Setup WNS, shift | >= 0 ps | SS +6,330 ps, TT +6,518 ps, FF +6,610 ps | B9 |
-| Hold WNS, func and shift | >= 0 ps | SS +30.6 / +26.4 ps; TT -7.4 ps, 1 endpoint (open); FF -41.2 ps, 5 endpoints (open) | B9 |
-| Insertion from the clk_core pin to clk_core flops, SS | at most 350 ps | 450.2 ps (open) | B9 |
-| Insertion to divided-clock flops, SS | at most 420 ps | clk_half 324.3 ps, clk_quarter 465.2 ps (open) | B9 |
-| Skew within each clock, SS | at most 80 ps | clk_core 147.7 ps (open), clk_half 18.0 ps, clk_quarter 139.0 ps (open) | B9 |
-| Skew of cross-ratio register pairs | at most 80 ps | 18,873 of 47,052 pairs over at SS, 14,975 at FF (open) | B9 |
-| Clock-pin slew at TT (sign-off) | at most 60 ps | 55.1 ps | B9 |
-| Port register skew (sign-off) | at most 47 ps | 72 ps on 2 of 106 port registers (open) | B9 |
-| Signal slew (sign-off) | Liberty, 320 ps | 898 pins over at SS, worst 1.248 ns (open) | B9 |
-| SLVT share of cells | at most 28% | 7.94% | B9 |
-| Static IR drop per rail, SS | at most 3% | VDD 4.28%, VSS 3.53% (open); 1.71% and 1.22% with illegal 16 um M9 straps | B9, B8 |
-| Detailed routing violations | none | 0 | B8 |
-| DRC and LVS (sign-off) | pass | pass | B9 |
-| Utilization at the floorplan | 56% | 56% before the scan swap, 60.2% after it | B8 |
-| Outline aspect | 1.6:1 | 1.603:1 | B8 |
-| Cells (sign-off ceiling 96,000) | at most 96,000 | 73,486 after synthesis, 77,262 placed | B9 |
-| Power at the workload, SS | none | 112.7 mW | B9 |
-| Client payload carried at 79% load | at least 53.0 Gb/s | 53.605 Gb/s | bench, workload run |
-| Bench, coverage, mutants (sign-off) | pass | lines 100%, branches 99.2%, mutants caught 27 of 30 and 19 of 20 | B9 |
-| Bench on the synthesized and final netlists (sign-off gatesim) | pass | 24 of 24 | B9 |
-| Scan shift through every chain, final netlist | pass | 16 chains, 13,419 flops pass | B9 |
-| No control output unknown after reset (Icarus) | pass | RTL and synthesized netlist pass; final netlist fails on 8 of 16 scan outputs (open) | B9 |
+| Setup WNS, func | >= 0 ps | SS -14.6 ps, 41 endpoints (open); TT +194.4 ps; FF +233.4 ps | B11 |
+| Setup WNS, shift | >= 0 ps | SS +6,291 ps, TT +6,494 ps, FF +6,580 ps | B11 |
+| Hold WNS, func | >= 0 ps | SS -49.3 ps, TT -88.2 ps, FF -120.8 ps on 428 endpoints (open) | B11 |
+| Hold WNS, shift, and shift-mode output hold | >= 0 ps | SS -49.7, TT -88.2, FF -120.8 ps; outputs -11.7 ps at FF on 33 ports (open) | B11 |
+| Insertion from the clk_core pin to clk_core flops, SS | at most 350 ps | 492.6 ps (open) | B11 |
+| Insertion to divided-clock flops, SS | at most 420 ps | clk_half 323.8 ps, clk_quarter 517.1 ps (open) | B11 |
+| Skew within each clock, SS | at most 80 ps | clk_core 188.5 ps (open), clk_half 17.1 ps, clk_quarter 181.8 ps (open) | B11 |
+| Skew of cross-ratio register pairs | at most 80 ps | 19,425 of 47,052 pairs over at SS, 5,547 at FF (open) | B11 |
+| Clock-pin slew at TT (sign-off) | at most 60 ps | 46.3 ps | B11 |
+| Port register skew (sign-off) | at most 47 ps | 97.5 ps on 2 of 106 port registers (open) | B11 |
+| Signal slew (sign-off) | Liberty, 320 ps | 25 pins over at SS, worst 0.414 ns (open) | B11 |
+| SLVT share of cells | at most 28% | 7.96% | B11 |
+| Static IR drop per rail, SS | at most 3% | 2.88% (18.2 mV), worst rail | B11 |
+| Die area (goal) | at most 26,880 um2 | 26,880 um2 | B11 |
+| DRC, LVS and routing (sign-off) | pass, no router violations | pass, 0 | B11 |
+| Cells (sign-off ceiling 96,000) | at most 96,000 | 73,486 after synthesis, 77,181 placed | B11 |
+| Power at the workload, SS | none | 88.7 mW, of which the register files 59.3 mW | B11 |
+| Client payload carried at 79% load | at least 53.0 Gb/s | 53.605 Gb/s | B11 |
+| Bench, coverage, mutants (sign-off) | pass | lines 100%, branches 99.2%, mutants caught 28 of 30 and 20 of 20 | B11 |
+| Bench on the synthesized and final netlists (sign-off gatesim) | pass | 24 of 24 | B11 |
+| Scan shift through every chain, final netlist | pass | 16 chains, 13,419 flops | B11 |
+| No control output unknown after reset (Icarus) | pass | RTL, synthesized and final netlists pass | B11 |
 
 What is closed:
 
-- Specification, interface, design review table and reference model with its
-  own unit tests.
-- RTL of every unit of the plan, frozen, with the phase rule of every
-  cross-ratio register held by assertions and clk_align captured on the
-  ordinary clk_core tree.
+- Specification, interface with its conflict cases to the cycle, integration
+  notes, design review table and reference model with its own unit tests.
+- RTL of every unit of the plan, frozen.
 - Self-checking testbench of twelve runs that passes sign-off's bench,
-  coverage, mutant and gate simulation checks; coverage is in `make ci`.
-- Constraints for both modes, synthesis that keeps every register by name,
-  floorplan, macro and pin placement, power grid, scan swap and stitching,
-  placement, a clock tree without clock gates, hold repair at both corners,
-  routing, repair after routing as a make stage, GDS and hand-off views.
+  coverage, mutant and gate simulation checks. The two surviving mutants change
+  no output (review rows I16 and I17).
+- Constraints for both modes, synthesis, floorplan, macro and pin placement,
+  power grid in the floorplan stage (IR drop 2.88% with the register files at
+  their kit view's power), scan swap and stitching with each chain ending on a
+  flop that its domain reset holds, placement, a clock tree without clock
+  gates, repair on global-route parasitics, routing, GDS, and hand-off views
+  with stand-alone SDC and the cross-ratio skew report, all built by `make`.
 - Sign-off's routing, DRC, LVS, rtl, equiv, gatesim, structure, crossings,
-  power, grid, clock-pin slew and capacitance checks on the routed database.
-- The project's own clock, SLVT, scan-shift and four-state checks, each seen to
-  fail on a bad input, run by `make signoff`.
+  power, grid, ir, macros, placement, sdc and constraint checks on the routed
+  database.
 
 What is open (also in `signoff/pending`):
 
-- Setup at SS (-175.5 ps) and slew (898 pins): long nets buffered at placement
-  that the repair after routing judges by the placement estimate. A trial pass
-  with a wire length limit of 40 um brought the estimated slew misses from 900
-  to 80; it is not yet routed and judged, nor in the flow.
-- Hold at FF and TT on a few write-row paths, left by the last SS pass.
-- Clock trees: clk_core and clk_quarter exceed their insertion and skew limits
-  after routing (the tree stage estimated 372 and 433 ps), and so do 18,873
-  cross-ratio pairs. clk_half meets both. Trials T0 to T9 and the B7 tree are
-  the attempts so far (runs/c1_clock_tree_trials.rst).
-- IR drop of 4.28% and 3.53%: with M9 straps at the deck's 2 um maximum, each
-  feed point is a 2 um square.
-- Port skew of two clk_core port registers (72 ps against 47 ps).
-- On the final netlist 8 of 16 scan outputs stay unknown after reset: the
-  stitch picks each chain's last flop by its synthesized name, and some of
-  those flops are cleared by data conditions rather than the domain reset.
-- The locked power limit adds 1.5 mW to each register file on top of the kit
-  view's 3.7 mW, so the IR figures count 5.2 mW a macro, not the 1.5 mW of the
-  requirements.
-- Four mutants survive: two change no output, and two change behaviour that the
-  bench cannot see at the ports. The bench does not test counter saturation,
-  scan mode, or the moment of commit behind the start-after-idle rule. The
-  16-channel build is exercised only by synthesis.
+- Hold at every corner and setup at SS (-14.6 ps), and 25 slew pins: the
+  repair passes after routing were dropped, because their incremental route
+  stopped with DRT-1231 on a pin that the repair did not touch
+  (u_rd_ctrl.fmt_window[157]/SE). The first SS pass had reached +10.3 ps of
+  setup and +11.3 ps of hold before routing.
+- Clock trees: clk_core and clk_quarter miss insertion (492.6 and 517.1 ps)
+  and skew (188.5 and 181.8 ps) after routing; the late sinks are the write
+  and read registers and register file pins in the channels of the macro band.
+  The attempts so far are trials T0 to T9, the B9 tree and the B11 tree with
+  its branch buffers moved to their leaves (records C1 and C2). A hand-built
+  trunk has not been tried.
+- Port skew of two clk_core port registers (97.5 ps against 47 ps), from the
+  same tree spread.
+- Placing the write control in a region above the band overflowed global
+  routing on M6 (record G1); it needs the read side held north of the band as
+  well.
+- The Liberty views carry arcs only for the clk_core interfaces, since OpenSTA
+  writes arcs only for clocks whose source is a block port; the clk_half and
+  clk_quarter interfaces need the netlist, SPEF and SDC for timing.
+- The bench does not test counter saturation or scan mode, and the 16-channel
+  build is exercised only by synthesis.
 
 ## Building
 
