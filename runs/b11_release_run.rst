@@ -94,3 +94,11 @@ trees routed worse than B9's even though the tree stage estimate was better
 registers and register file pins, whose branch nets cross the band on M5 and
 M6. The repair stage is the next work: find why DRT-1231 appears on a pin that
 the repair did not touch, so that the SS and FF passes can be kept.
+
+``signoff run signoff/gfpm.toml --release`` ran on the same build (4 cores,
+23 minutes, at commit 6b07cd7, whose pending list still held the IR row)::
+
+    SIGNOFF FAIL gfpm (not signed off): 25 passed; failed: ir, slack, clocks, electrical
+
+Under the release bars every open item fails, as it must while the design is
+not signed off.

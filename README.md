@@ -20,8 +20,13 @@ The design is **not signed off**. Release 1.0 is run B11: one `make signoff`
 from an empty build folder in a clean clone, whose every stage input equals
 commit 6b07cd7 and whose sign-off ran at commit f2e8bca (pending list only
 changed), recorded in [runs/b11_release_run.rst](runs/b11_release_run.rst).
-The first sign-off of the build gave SIGNOFF FAIL only because the pending list
-still held the IR row and lacked the shift-mode output hold rows.
+Its verdict is `SIGNOFF OPEN gfpm (not signed off): 25 passed; open: slack,
+clocks, electrical`, with every miss on the pending list. The first sign-off of
+the same build gave SIGNOFF FAIL only because the pending list still held the
+IR row and lacked the shift-mode output hold rows, and `signoff run --release`
+gave SIGNOFF FAIL with every open item failing, as the release bars require.
+The excerpt is [runs/b11_signoff.txt](runs/b11_signoff.txt) and the
+cross-ratio skew summary [runs/b11_skew_summary.rst](runs/b11_skew_summary.rst).
 
 Setup at SS, hold at every corner, port-register skew, signal slew and the
 clock trees' insertion and skew stay open and stand in `signoff/pending` with
