@@ -147,6 +147,52 @@ foreach inst [$block getInsts] {
 puts "Moved $moved branch buffers to the middle of their loads."
 
 # -----------------------------------------------------------------------------
+# Far registers
+# -----------------------------------------------------------------------------
+
+# The builder can leave a register on a buffer above the leaf level: in run
+# B13 u_rst_quarter.sync_first, at the north edge, hung on a clk_quarter
+# branch buffer 84 um away and its clock pin saw 60.6 ps of slew at TT
+# against 60 ps. A register whose clock driver stands more than 40 um away
+# goes to the nearest leaf buffer of its own region's tree.
+set far_distance [ord::microns_to_dbu 40.0]
+set far_moved 0
+foreach tap $::region_taps {
+  set name    [lindex $tap 2]
+  set leaves  [leaf_buffers [$block findNet $name]]
+  set members {}
+  foreach leaf $leaves { dict set members [$leaf getName] 1 }
+  foreach leaf [concat $leaves [list [$block findInst ${name}_buffer]]] {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst findITerm Y] ne "NULL" || [string match clkload* [$inst getName]]} continue
+      lassign [$iterm getAvgXY] -> x y
+      lassign [$leaf getLocation] dx dy
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance <= $far_distance} continue
+      set nearest  ""
+      set best     $distance
+      foreach other $leaves {
+        lassign [$other getLocation] ox oy
+        set d [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$d < $best} {
+          set best    $d
+          set nearest $other
+        }
+      }
+      if {$nearest eq "" || 2 * $best > $distance} continue
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      incr far_moved
+      puts [format "Far register %s: %.1f um from %s, now %.1f um from %s" [$inst getName] \
+          [ord::dbu_to_microns $distance] [$leaf getName] [ord::dbu_to_microns $best] [$nearest getName]]
+    }
+  }
+}
+puts "Moved $far_moved far registers to a nearer leaf buffer."
+
+# -----------------------------------------------------------------------------
 # Root drivers
 # -----------------------------------------------------------------------------
 
@@ -161,6 +207,92 @@ foreach mux {u_core_mux u_half_mux u_quarter_mux} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${mux}_drive_buffer -net_name ${mux}_drive
 }
+
+# -----------------------------------------------------------------------------
+# Root distribution
+# -----------------------------------------------------------------------------
+
+# The builder's wire repair made each root net a chain of buffers that ran
+# across the macro band inside it: in run B13 the clk_quarter root went from
+# (119.0, 43.2) to the channel 0 tap at (60.5, 40.0) um, and clk_core's from
+# (91.8, 34.0) to the west tap at (23.2, 35.9) um. Over the band the only
+# horizontal layer is M6, the router sent these nets round, and the taps
+# behind them came out 55 to 90 ps later than at the tree stage while the taps
+# reached from above were within 7 ps. The chains are removed and each root
+# net is built again above the band: one side buffer west and one east of the
+# root driver on a spine just above the band's top edge, and from the spine a
+# drop buffer above each channel, west and east tap, whose net runs straight
+# down to its tap on a vertical layer. The tap above the band stays on the
+# root net.
+proc root_chain {net} {
+  set chain {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match *_tap_*_buffer [$inst getName]]} continue
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        utl::error FLW 915 "Root net [$net getName] reaches [$inst getName] ahead of its taps."
+      }
+      lappend chain [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $chain
+}
+
+proc place_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+lassign [band_geometry] band_left band_right band_top band_channels
+set spine_y [expr {$band_top + [ord::microns_to_dbu 2.0]}]
+foreach {root mux} {clk_core_root u_core_mux clk_quarter u_quarter_mux} {
+  set drive [$block findInst [get_full_name [get_cells ${mux}_drive_buffer*]]]
+  set chain [root_chain [[$drive findITerm Y] getNet]]
+  if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+  }
+  set net [[$drive findITerm Y] getNet]
+  lassign [$drive getLocation] root_x root_y
+  # Taps inside or beside the band, by side of the root driver
+  set sides {}
+  foreach tap $::region_taps {
+    lassign $tap tap_root region name
+    if {$tap_root ne $root || $region eq "north"} continue
+    set inst [$block findInst ${name}_buffer]
+    lassign [$inst getLocation] x y
+    dict lappend sides [expr {$x < $root_x ? "west" : "east"}] [list $name $x]
+  }
+  dict for {side taps} $sides {
+    set sum 0
+    foreach tap $taps { incr sum [lindex $tap 1] }
+    set side_x   [expr {$sum / [llength $taps]}]
+    set side_net [place_buffer $::env(CTS_ROOT_BUFFER) ${root}_spine_$side $side_x $spine_y $net]
+    foreach tap $taps {
+      lassign $tap name x
+      set input [[$block findInst ${name}_buffer] findITerm A]
+      $input disconnect
+      set drop_net [place_buffer $::env(CTS_BUFFERS) ${name}_drop $x $spine_y $side_net]
+      $input connect $drop_net
+    }
+    puts [format "Root %-14s %-4s spine buffer at %6.1f um, %d drops" $root $side \
+        [ord::dbu_to_microns $side_x] [llength $taps]]
+  }
+  puts "Root $root: removed [llength $chain] wire repair buffers ([join $chain {, }])."
+}
+global_connect
 
 # -----------------------------------------------------------------------------
 # Divider flops and register file clock pins

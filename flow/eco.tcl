@@ -148,7 +148,72 @@ set slew_margin  10
 set cap_margin   10
 set setup_margin 10
 
+# A net that the router sent round the register files is longer than any
+# placement tree that repair_design builds for it, so the repair sees a short
+# net and leaves its slew. In run B13, 30 of the 36 pins over the slew limit
+# at SS were loads of net14162, whose driver stood in channel 0 of the band and
+# 30 of whose loads stood in channel 1, at x 88 to 91 um (28.3 um from the
+# driver to their middle). Each net with loads over the limit on the extracted
+# parasitics whose driver stands more than 20 um from the middle of those
+# loads gets a buffer that drives them: at their middle, or, more than 40 um
+# from the driver, where a long wire to one or two loads is what is slow,
+# halfway between the driver and their middle.
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+      lappend pins $pin
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if {[llength $pins] != $count} {
+    utl::error FLW 921 "Read [llength $pins] slew violators from the report, the count is $count."
+  }
+  return $pins
+}
+
+proc buffer_far_loads {distance_um} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] $name
+  }
+  set inserted 0
+  dict for {net_name pins} $loads {
+    set sum_x 0
+    set sum_y 0
+    foreach name $pins {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] -> x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set middle_x [expr {$sum_x / [llength $pins]}]
+    set middle_y [expr {$sum_y / [llength $pins]}]
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] -> x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $middle_x) + abs($y - $middle_y)}]]
+    if {$distance <= $distance_um} continue
+    if {$distance > 2 * $distance_um} {
+      set middle_x [expr {($middle_x + $x) / 2}]
+      set middle_y [expr {($middle_y + $y) / 2}]
+    }
+    insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -load_pins [get_pins $pins] \
+        -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]] \
+        -buffer_name eco_load_buffer -net_name eco_load
+    incr inserted
+    puts [format "ECO load buffer on %s for %d loads %.1f um from %s" $net_name [llength $pins] \
+        $distance [get_full_name $driver]]
+  }
+  return $inserted
+}
+
 if {$corner eq "SS"} {
+  buffer_far_loads 20.0
+  report_figures loads
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
   report_figures design
   # Removing a buffer merges two nets, and the incremental global router then

@@ -9,3 +9,7 @@
 # stage ends after two.
 ECO_FIRST = SS FF
 ECO_MAX   = 2
+
+# Buffer that the SS pass puts beside loads over the slew limit whose driver
+# stands more than 20 um away, on nets routed round the register files
+export ECO_LOAD_BUFFER = BUFx12f_ASAP7_75t_R
