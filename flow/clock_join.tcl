@@ -191,6 +191,8 @@ foreach tap $::region_taps {
   }
 }
 puts "Moved $far_moved far registers to a nearer leaf buffer."
+# The moves were made on the database, behind the estimator's back
+estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Root drivers
