@@ -159,10 +159,10 @@ set far_distance [ord::microns_to_dbu 40.0]
 set far_moved 0
 foreach tap $::region_taps {
   set name    [lindex $tap 2]
-  set leaves  [leaf_buffers [$block findNet $name]]
+  set tap_leaves [leaf_buffers [$block findNet $name]]
   set members {}
-  foreach leaf $leaves { dict set members [$leaf getName] 1 }
-  foreach leaf [concat $leaves [list [$block findInst ${name}_buffer]]] {
+  foreach leaf $tap_leaves { dict set members [$leaf getName] 1 }
+  foreach leaf [concat $tap_leaves [list [$block findInst ${name}_buffer]]] {
     foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
@@ -173,7 +173,7 @@ foreach tap $::region_taps {
       if {$distance <= $far_distance} continue
       set nearest  ""
       set best     $distance
-      foreach other $leaves {
+      foreach other $tap_leaves {
         lassign [$other getLocation] ox oy
         set d [expr {abs($x - $ox) + abs($y - $oy)}]
         if {$d < $best} {
