@@ -160,8 +160,6 @@ set far_moved 0
 foreach tap $::region_taps {
   set name    [lindex $tap 2]
   set tap_leaves [leaf_buffers [$block findNet $name]]
-  set members {}
-  foreach leaf $tap_leaves { dict set members [$leaf getName] 1 }
   foreach leaf [concat $tap_leaves [list [$block findInst ${name}_buffer]]] {
     foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -220,12 +218,14 @@ foreach mux {u_core_mux u_half_mux u_quarter_mux} {
 # (91.8, 34.0) to the west tap at (23.2, 35.9) um. Over the band the only
 # horizontal layer is M6, the router sent these nets round, and the taps
 # behind them came out 55 to 90 ps later than at the tree stage while the taps
-# reached from above were within 7 ps. The chains are removed and each root
-# net is built again above the band: one side buffer west and one east of the
-# root driver on a spine just above the band's top edge, and from the spine a
-# drop buffer above each channel, west and east tap, whose net runs straight
-# down to its tap on a vertical layer. The tap above the band stays on the
-# root net.
+# reached from above were within 7 ps (record C4). The chains are removed and
+# each root net is built again above the band: the root driver drives the
+# taps above the band and one spine buffer west and one east of it, just above
+# the band's top edge, and each spine buffer drives the taps of its side's
+# channels and of the west or east region, which move up to the spine. Each
+# such tap then drives its tree straight down on a vertical layer. A drop
+# buffer on the spine ahead of each tap, kept at the tap (trial rt7), made
+# these regions the latest of their clocks by one stage (trial rt9, record C4).
 proc root_chain {net} {
   set chain {}
   set nets [list $net]
@@ -272,7 +272,7 @@ foreach {root mux} {clk_core_root u_core_mux clk_quarter u_quarter_mux} {
   set sides {}
   foreach tap $::region_taps {
     lassign $tap tap_root region name
-    if {$tap_root ne $root || $region eq "north"} continue
+    if {$tap_root ne $root || [string match north* $region]} continue
     set inst [$block findInst ${name}_buffer]
     lassign [$inst getLocation] x y
     dict lappend sides [expr {$x < $root_x ? "west" : "east"}] [list $name $x]
@@ -284,10 +284,11 @@ foreach {root mux} {clk_core_root u_core_mux clk_quarter u_quarter_mux} {
     set side_net [place_buffer $::env(CTS_ROOT_BUFFER) ${root}_spine_$side $side_x $spine_y $net]
     foreach tap $taps {
       lassign $tap name x
-      set input [[$block findInst ${name}_buffer] findITerm A]
+      set inst  [$block findInst ${name}_buffer]
+      set input [$inst findITerm A]
       $input disconnect
-      set drop_net [place_buffer $::env(CTS_BUFFERS) ${name}_drop $x $spine_y $side_net]
-      $input connect $drop_net
+      $inst setLocation $x $spine_y
+      $input connect $side_net
     }
     puts [format "Root %-14s %-4s spine buffer at %6.1f um, %d drops" $root $side \
         [ord::dbu_to_microns $side_x] [llength $taps]]
