@@ -68,14 +68,43 @@ repair after routing puts a buffer beside the loads over the slew limit of a
 net whose driver stands more than 20 um from them (record B13: 30 of the 36
 slew misses were loads of one net routed round the register files).
 
-Trial
-=====
+Trials
+======
 
-Trial rt7 is the tree stage of the change without timing repair, from the
-placed database of run B11, on 8 threads, read by the same scratch script on
-its placement parasitics. The regions' means before balancing rose (clk_core
-latest region 267.3 ps against 249.3 in rt2, clk_quarter 343.7 against
+Trials rt7 to rt9 are the tree stage without timing repair from the placed
+database of run B11 (rt7 on 8 threads, rt8 and rt9 on 6), read by the same
+scratch script on placement parasitics with clock wires as M5: midpoint of
+early and late arrival at SS over the registers and register file pins of
+each clock.
+
+=====  ===============================================  =============  =============  =============
+Trial  Tree                                             clk_core (ps)  clk_half (ps)  clk_quarter
+                                                                                      (ps)
+=====  ===============================================  =============  =============  =============
+rt7    root spine, a drop buffer ahead of each band,    295.5 to 335.5 300.0 to 315.6 339.2 to 384.8
+       west and east tap
+rt8    rt7 with the region above the band split in two  311.8 to 333.2 280.9 to 300.2 373.3 to 392.2
+       (registers only)
+rt9    rt8 with those taps on the spine, no drop        297.8 to 325.6 280.9 to 300.2 360.0 to 388.0
+       buffers
+=====  ===============================================  =============  =============  =============
+
+In rt7 the regions' means before balancing rose against rt2 of record C3
+(clk_core latest region 267.3 ps against 249.3, clk_quarter 343.7 against
 334.3): the spine buffers load the root net more than the wire repair did, and
-the west and east taps sit one drop buffer further down. The tree stage
-cannot show the gain, since placement parasitics do not see the detour; run
-B14 routes it.
+the band, west and east taps sat a drop buffer further down. The region above
+the band spans the die's width, and its clk_quarter tree had leaves 40 to 48 ps
+apart (leaf inputs 308.4 to 356.4 ps in rt7, the far ones 55 um from their
+parent); split at its registers' median x (rt8) the clk_quarter regions kept
+within 19 ps, at a later target. Without the drop buffers (rt9) the latest
+region before balancing fell from 267.7 to 254.4 ps on clk_core and from 359.8
+to 346.3 ps on clk_quarter, as the flow's own measure prints it. rt9 went into
+the flow. The register file pins are the latest sinks of clk_core (wclk 308.7
+to 325.6 ps) and clk_quarter (rclk 368.1 to 388.0 ps) in rt9.
+
+The flow's measure in the tree stage (two corners loaded) puts clk_quarter
+about 20 ps earlier than a session with the SS corner alone, so its printed
+region means are lower than the figures above.
+
+The tree stage cannot show the gain after routing, since placement parasitics
+do not see the detour; runs B14 (rt7) and B15 (rt9) route it.
