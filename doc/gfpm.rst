@@ -803,23 +803,25 @@ turns skew into hold margin, which keeps hold buffers out of the 12 um channels.
 
 Each clock's registers are split into regions that no tree net crosses: one
 for each of the four channels of the macro band, one west and one east of the
-band, and the area above it, which is split in two at its registers' median x
-when it holds more than 500 of them. Over the band the register files block M2
-to M4, so the only horizontal layer left there is M6, which every signal
-crossing the band shares; a tree net with loads in two channels was routed
-round the band at three times its half-perimeter in run B11, and the register
-file pins below it came out up to 190 ps late. Each region has a tap buffer and
-a tree of its own below the tap. The root nets are built above the band as
-well: each root driver drives the taps above the band and one spine buffer on
-each side of it, 2 um above the band's top edge, and the taps of the channel,
-west and east regions stand on the spine and drive their trees straight down.
+band, and one above it. Over the band the register files block M2 to M4, so
+the only horizontal layer left there is M6, which every signal crossing the
+band shares; a tree net with loads in two channels was routed round the band
+at three times its half-perimeter in run B11, and the register file pins below
+it came out up to 190 ps late. Each region has a tap buffer and a tree of its
+own below the tap. The root nets are built above the band as well: each root
+driver drives the tap above the band and one spine buffer on each side of it,
+2 um above the band's top edge, and each spine buffer drives a drop buffer
+above each channel, west and east tap, whose net runs straight down to its
+tap.
 The tree builder's own repair of the root nets had run them across the band,
 and in run B13 the taps behind them came out 55 to 90 ps later after routing
 than at the tree stage (record C4). The regions of one clock are brought to the
 mean arrival of its latest region by delay buffers ahead of the taps, and the
 clk_core root is then delayed to the mean of the two divided clocks. A
 register whose clock driver stands more than 40 um away moves to the nearest
-leaf buffer of its region.
+leaf buffer of its region, and each register file clock pin gets a buffer of
+its own at the pin, fed from the input of the nearest leaf buffer of the pin's
+own region.
 
 The clock generator cells are locked beside the clock pins before the trees are
 built, because the tree builder would otherwise move each root driver to the

@@ -221,11 +221,12 @@ foreach mux {u_core_mux u_half_mux u_quarter_mux} {
 # reached from above were within 7 ps (record C4). The chains are removed and
 # each root net is built again above the band: the root driver drives the
 # taps above the band and one spine buffer west and one east of it, just above
-# the band's top edge, and each spine buffer drives the taps of its side's
-# channels and of the west or east region, which move up to the spine. Each
-# such tap then drives its tree straight down on a vertical layer. A drop
-# buffer on the spine ahead of each tap, kept at the tap (trial rt7), made
-# these regions the latest of their clocks by one stage (trial rt9, record C4).
+# the band's top edge, and each spine buffer drives a drop buffer above each
+# of its side's channel taps and above the west or east tap, whose net runs
+# straight down to its tap on a vertical layer. Moving those taps up to the
+# spine instead (trial rt9) made the tree stage's figures earlier, but after
+# routing clk_quarter came out 20 to 40 ps later than with the drop buffers
+# (run B15 against run B14, record C4).
 proc root_chain {net} {
   set chain {}
   set nets [list $net]
@@ -258,7 +259,8 @@ proc place_buffer {master name x y input} {
   return $net
 }
 
-lassign [band_geometry] band_left band_right band_top band_channels
+set band [band_geometry]
+lassign $band band_left band_right band_top band_channels
 set spine_y [expr {$band_top + [ord::microns_to_dbu 2.0]}]
 foreach {root mux} {clk_core_root u_core_mux clk_quarter u_quarter_mux} {
   set drive [$block findInst [get_full_name [get_cells ${mux}_drive_buffer*]]]
@@ -284,11 +286,10 @@ foreach {root mux} {clk_core_root u_core_mux clk_quarter u_quarter_mux} {
     set side_net [place_buffer $::env(CTS_ROOT_BUFFER) ${root}_spine_$side $side_x $spine_y $net]
     foreach tap $taps {
       lassign $tap name x
-      set inst  [$block findInst ${name}_buffer]
-      set input [$inst findITerm A]
+      set input [[$block findInst ${name}_buffer] findITerm A]
       $input disconnect
-      $inst setLocation $x $spine_y
-      $input connect $side_net
+      set drop_net [place_buffer $::env(CTS_BUFFERS) ${name}_drop $x $spine_y $side_net]
+      $input connect $drop_net
     }
     puts [format "Root %-14s %-4s spine buffer at %6.1f um, %d drops" $root $side \
         [ord::dbu_to_microns $side_x] [llength $taps]]
@@ -302,12 +303,15 @@ global_connect
 # -----------------------------------------------------------------------------
 
 # The divider flops go on the core mux output, ahead of every tree buffer.
-# Each register file pin gets a buffer of its own beside the leaf buffer
-# nearest to it, fed from the same net as that leaf. The pin then sits one
-# lightly loaded buffer below the leaf's input, early in its clock's window,
-# which eases the 50 ps hold on every macro input. Hung straight on the leaf's
-# input net, six 25 fF pins and their wires loaded one upper tree net and
-# slowed its leaf buffers to 165 ps at FF.
+# Each register file pin gets a buffer of its own, fed from the same net as the
+# leaf buffer nearest to it, and placed at the pin, so that the long wire, if
+# any, carries one buffer input and not the 25 fF pin (trial rt10: u_ram_12's
+# rclk, 36 um from its leaf, came out 20 ps after the other rclk pins with the
+# buffer beside the leaf). The pin then sits one lightly loaded buffer below
+# the leaf's input, early in its clock's window, which eases the 50 ps hold on
+# every macro input. Hung straight on the leaf's input net, six 25 fF pins and
+# their wires loaded one upper tree net and slowed its leaf buffers to 165 ps
+# at FF.
 set dividers {}
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
 foreach entry $::tree_joins {
@@ -319,13 +323,28 @@ foreach entry $::tree_joins {
     continue
   }
 
+  # The leaf is taken from the pin's own region. Chosen over the whole clock,
+  # u_ram_12's rclk pin in channel 3 got the nearest leaf of channel 2, 25 um
+  # away across the register file, and came out 50 ps after every other
+  # clk_quarter sink in run B14.
   lassign [$iterm getAvgXY] -> pin_x pin_y
-  if {![info exists leaves($net_name)]} {
-    set leaves($net_name) [leaf_buffers [$block findNet $net_name]]
+  set region [sink_region $pin_x $pin_y $band]
+  set key    ${net_name}_tap_$region
+  if {![info exists leaves($key)]} {
+    set leaves($key) {}
+    foreach tap $::region_taps {
+      lassign $tap tap_root tap_region tap_name
+      if {$tap_root eq $net_name && [string match $region* $tap_region]} {
+        lappend leaves($key) {*}[leaf_buffers [$block findNet $tap_name]]
+      }
+    }
+    if {[llength $leaves($key)] == 0} {
+      set leaves($key) [leaf_buffers [$block findNet $net_name]]
+    }
   }
   set nearest  ""
   set distance 1e12
-  foreach buffer $leaves($net_name) {
+  foreach buffer $leaves($key) {
     lassign [$buffer getLocation] x y
     set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$d < $distance} {
@@ -340,7 +359,7 @@ foreach entry $::tree_joins {
   # A Verilog netlist cannot hold an instance and a net of one name
   set name   [string map {. _} $inst_name]_$pin
   set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set feed [[$nearest findITerm A] getNet]
   [$buffer findITerm A] connect $feed
@@ -348,7 +367,7 @@ foreach entry $::tree_joins {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts [format "%-28s %-5s %-36s %6.1f um" $inst_name $pin [$feed getName] \
+  puts [format "%-28s %-5s %-9s %-36s %6.1f um" $inst_name $pin $region [$feed getName] \
       [ord::dbu_to_microns $distance]]
 }
 global_connect

@@ -169,18 +169,6 @@ foreach root {clk_core_root clk_half clk_quarter} {
     lassign [$iterm getAvgXY] -> x y
     dict lappend regions [sink_region $x $y $geometry] $iterm
   }
-  # The region above the band spans the die's width, and its trees came out
-  # 40 to 48 ps wide at their leaves (trial rt7) where the narrow regions kept
-  # within 5 ps, so it is split at its registers' median x.
-  if {[dict exists $regions north] && [llength [dict get $regions north]] > 500} {
-    set xs [lsort -integer [lmap iterm [dict get $regions north] {lindex [$iterm getAvgXY] 1}]]
-    set median [lindex $xs [expr {[llength $xs] / 2}]]
-    foreach iterm [dict get $regions north] {
-      set side [expr {[lindex [$iterm getAvgXY] 1] < $median ? "north_west" : "north_east"}]
-      dict lappend regions $side $iterm
-    }
-    dict unset regions north
-  }
   lassign $geometry left right top channels
   dict for {region iterms} $regions {
     if {[string match channel* $region]} {
