@@ -143,10 +143,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # Margins in percent for slew and capacitance and in ps for slack, since the
-# new nets are timed on estimates until they are routed and extracted.
+# new nets are timed on estimates until they are routed and extracted. The SS
+# pass reached +10.8 ps on its estimate and -4.3 ps (run B13) and -9.2 ps
+# (run B14) after its route with a setup margin of 10 ps, so it is 25 ps.
 set slew_margin  10
 set cap_margin   10
-set setup_margin 10
+set setup_margin 25
 
 # A net that the router sent round the register files is longer than any
 # placement tree that repair_design builds for it, so the repair sees a short
@@ -223,6 +225,19 @@ if {$corner eq "SS"} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 report_figures hold
+
+# In run B14 the repair inserted nothing on the shift-mode input path from
+# scan_in[8] to u_rabuf.write_data_q[666]/SI (-31.3 ps at SS), whose setup
+# slack is 296.5 ps in functional mode and 6.8 ns in shift mode, and said only
+# RSZ-0064; allowed to touch setup it fixed the path with two buffers on a
+# copy of the database. The SS pass, which reads one corner, repairs what is
+# left that way, and its figures after the route show any setup that it cost.
+# The FF pass does not, since with both corners loaded it sees false misses
+# on the divided clocks.
+if {$corner eq "SS" && [sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin 0 -allow_setup_violations -verbose
+  report_figures hold_any
+}
 puts "Repaired after [elapsed]."
 
 # -----------------------------------------------------------------------------
