@@ -108,3 +108,82 @@ region means are lower than the figures above.
 
 The tree stage cannot show the gain after routing, since placement parasitics
 do not see the detour; runs B14 (rt7) and B15 (rt9) route it.
+
+After routing
+=============
+
+Runs B14 and B15 are ``make signoff`` from the tree stage on (placement of
+run B11, as in B13), B14 at commit ab033ff with the leaf-list fix of the next
+commit (rt7) and B15 at commit 544254d (rt9). Both were read after detailed
+routing and before the repair after routing (which adds no clock cells), on
+the repair stage's extracted parasitics at SS.
+
+Tap input and register mean, tree stage of rt7 against routed B14, by the
+scratch script of the first table:
+
+=====================  ==================  ==================
+Tap                    Tap input (ps)      Register mean (ps)
+                       rt7 / B14           rt7 / B14
+=====================  ==================  ==================
+clk_core west          211.8 / 204.2       320.1 / 310.9
+clk_core channel 0     237.8 / 232.5       323.2 / 319.7
+clk_core channel 1     240.5 / 241.2       326.6 / 328.5
+clk_core channel 2     235.6 / 241.5       324.5 / 331.2
+clk_core channel 3     232.4 / 227.3       317.5 / 313.8
+clk_core east          220.7 / 222.5       315.0 / 317.9
+clk_core north         172.5 / 171.0       318.0 / 313.5
+clk_half north         169.1 / 167.1       307.4 / 303.0
+clk_quarter west       303.1 / 304.6       360.5 / 361.9
+clk_quarter channel 0  302.4 / 302.0       373.5 / 373.5
+clk_quarter channel 1  293.7 / 297.6       360.3 / 365.7
+clk_quarter channel 2  302.8 / 308.4       368.2 / 374.0
+clk_quarter channel 3  311.3 / 320.9       368.1 / 377.4
+clk_quarter east       265.1 / 274.1       366.9 / 377.0
+clk_quarter north      245.4 / 237.6       362.6 / 353.9
+=====================  ==================  ==================
+
+Every tap input now lies within 10 ps of the tree stage's figure, where B13's
+taps behind the band lost 55 to 90 ps. The project's clock report
+(``scripts/clock_report.tcl``, late arrivals with the SDC derates, func mode,
+SS) on the same databases:
+
+=====  ==========================  ==========================  ==========================  ============
+Run    clk_core (ps)               clk_half (ps)               clk_quarter (ps)            Pairs over
+                                                                                           80 ps
+=====  ==========================  ==========================  ==========================  ============
+B13    312.1 to 423.6 (111.5)      320.0 to 337.5 (17.6)       347.0 to 555.4 (208.4)      5,346
+B14    317.7 to 365.7 (47.9)       320.6 to 337.5 (16.9)       357.2 to 469.6 (112.4)      0
+B15    309.6 to 350.1 (40.5)       296.9 to 318.5 (21.6)       400.4 to 545.3 (144.9)      41,963
+=====  ==========================  ==========================  ==========================  ============
+
+(B13 is sign-off's figure on its final database.) In B14 the clk_core to
+clk_quarter pairs lay between 18.2 and 79.0 ps. Its latest clk_quarter sink
+was u_ram_12's rclk at 469.6 ps, every other one at or below 419.3 ps: the
+pin took the nearest leaf of the whole clock, in channel 2, 25 um away across
+the register file, and its buffer stood at that leaf. Its latest clk_core
+sinks were the wclk pins of u_ram_8 and u_ram_10 (365.7 and 364.9 ps) and
+channel 1 and 2 registers at up to 360 ps: the balance left the channel 1
+and 2 regions 4 to 6 ps above their target in the flow's own measure, 13 to
+20 ps above the other regions on the extracted parasitics.
+
+In B15 clk_quarter came out 20 to 40 ps later than in B14, and its spine to
+tap nets 20 ps slower than on the tree stage's estimate (east tap input
+257.1 ps estimated, 277.3 ps routed), while clk_core and clk_half came out
+earlier; the clk_core root, delayed to the mean of the two divided clocks,
+then sat 80 ps before clk_quarter, and 41,963 pairs were over 80 ps. B15 was
+stopped during its repair after routing, and the flow went back to rt7's
+structure. u_ram_12's rclk (545.3 ps) had the same leaf as in B14.
+
+Register file pins
+==================
+
+The register file clock pins now take the nearest leaf buffer of their own
+region (trial rt10), and their buffer stands at the pin rather than beside
+the leaf (trial rt11), so that a long wire carries one buffer input and not
+the 25 fF pin. Both trials are rt9's tree stage with the change, read on
+placement parasitics. In rt10 u_ram_12's rclk took channel 3's leaf, 36.0 um
+away, and came out at 396.6 ps, 20 ps after the other rclk pins (369.0 to
+380.1 ps). With the buffer at the pin (rt11) it came out at 372.0 ps; the
+rclk pins lay between 365.3 and 377.3 ps and the wclk pins between 308.3 and
+323.7 ps, inside their clocks' register ranges. Run B16 builds rt7's
+structure with this change.
