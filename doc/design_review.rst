@@ -540,5 +540,16 @@ that led to it.
        and clk_core insertion stays above 350 ps (423.6 ps in run B13).
      - serious
      - Open. A faster divider path needs a change to gfpm_clkgen; the trees
-       below the roots have been tried three ways (records C1, C2 and C3).
+       below the roots have been tried four ways (records C1, C2, C3 and C4).
      - ``clock_report.tcl`` on the routed database.
+   * - I20
+     - Root nets across the macro band. The tree builder's repair of the root
+       nets put repeaters inside the band and ran root nets from one channel
+       across register files to the next, and the taps behind them came out
+       55 to 90 ps later after routing than at the tree stage (run B13).
+     - serious
+     - The root nets are built above the band: a spine buffer on each side of
+       the root driver, 2 um above the band's top edge, and a drop buffer
+       above each band, west and east tap (specification, section 10). Every
+       tap input then lay within 10 ps of the tree stage's figure (run B14).
+     - Per-tap arrivals on the tree-stage and routed databases (record C4).
