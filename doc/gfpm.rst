@@ -797,7 +797,9 @@ mean arrival of the divided trees.
 The divided trees start one flop later than the clk_core tree, which the 70 ps
 difference between the insertion limits allows for. Quarter-to-core transfers and
 the macro read paths must also meet hold at the FF corner under these limits.
-The macro clock pins are placed at the early end of their clock's 80 ps window.
+The macro clock pins are meant to sit at the early end of their clock's 80 ps
+window; in run B16 the wclk pins of the band's upper row came out among the
+latest clk_core sinks, which is open.
 fakeregfile_128x64 needs 50 ps of hold on every input, and the early macro clock
 turns skew into hold margin, which keeps hold buffers out of the 12 um channels.
 

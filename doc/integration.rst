@@ -137,7 +137,7 @@ transfer on core edges S + 2m and the ODU port on core edges S + 4m. Each port
 budget is counted from the mean arrival of the port's clock at the block's
 registers.
 
-The insertion delays from the clk_core pin measured in run B13 (func mode,
+The insertion delays from the clk_core pin measured in run B16 (func mode,
 sign-off's parasitics) are given below. The specification sets 350 ps for
 clk_core and 420 ps for the divided clocks at SS, and clk_core and clk_quarter
 are over (specification, section 10).
@@ -145,9 +145,9 @@ are over (specification, section 10).
 ===========  ===================  ===================
 Clock        SS, min to max (ps)  FF, min to max (ps)
 ===========  ===================  ===================
-clk_core     312.1 to 423.6       204.7 to 305.8
-clk_half     320.0 to 337.5       200.8 to 214.3
-clk_quarter  347.0 to 555.4       222.0 to 417.2
+clk_core     332.0 to 366.0       223.4 to 259.9
+clk_half     319.9 to 337.1       200.8 to 214.3
+clk_quarter  375.3 to 421.7       251.2 to 289.4
 ===========  ===================  ===================
 
 3 Resets
@@ -363,7 +363,6 @@ rest on the typical model and are estimates:
   power at SS,
 * the static IR drop, which is judged at that power.
 
-The block is not signed off. Run B13 left setup at SS, signal slew, clock
-insertion and skew, the skew of two clk_core port registers, the scan_clk port
-buffer and the slew of one clock pin open. The README's table gives the current
-figures.
+The block is not signed off. Run B16 left setup at SS (-15.0 ps), the
+insertion of clk_core and clk_quarter and 23 cross-ratio register pairs at SS
+open. The README's table gives the current figures.

@@ -77,17 +77,17 @@ scratch script on placement parasitics with clock wires as M5: midpoint of
 early and late arrival at SS over the registers and register file pins of
 each clock.
 
-=====  ===============================================  =============  =============  =============
-Trial  Tree                                             clk_core (ps)  clk_half (ps)  clk_quarter
-                                                                                      (ps)
-=====  ===============================================  =============  =============  =============
-rt7    root spine, a drop buffer ahead of each band,    295.5 to 335.5 300.0 to 315.6 339.2 to 384.8
+=====  ===============================================  ==============  ==============  ==============
+Trial  Tree                                             clk_core (ps)   clk_half (ps)   clk_quarter
+                                                                                        (ps)
+=====  ===============================================  ==============  ==============  ==============
+rt7    root spine, a drop buffer ahead of each band,    295.5 to 335.5  300.0 to 315.6  339.2 to 384.8
        west and east tap
-rt8    rt7 with the region above the band split in two  311.8 to 333.2 280.9 to 300.2 373.3 to 392.2
+rt8    rt7 with the region above the band split in two  311.8 to 333.2  280.9 to 300.2  373.3 to 392.2
        (registers only)
-rt9    rt8 with those taps on the spine, no drop        297.8 to 325.6 280.9 to 300.2 360.0 to 388.0
+rt9    rt8 with those taps on the spine, no drop        297.8 to 325.6  280.9 to 300.2  360.0 to 388.0
        buffers
-=====  ===============================================  =============  =============  =============
+=====  ===============================================  ==============  ==============  ==============
 
 In rt7 the regions' means before balancing rose against rt2 of record C3
 (clk_core latest region 267.3 ps against 249.3, clk_quarter 343.7 against
@@ -113,8 +113,8 @@ After routing
 =============
 
 Runs B14 and B15 are ``make signoff`` from the tree stage on (placement of
-run B11, as in B13), B14 at commit ab033ff with the leaf-list fix of the next
-commit (rt7) and B15 at commit 544254d (rt9). Both were read after detailed
+run B11, as in B13), B14 at commit cf45047 (rt7) and B15 at commit 544254d
+(rt9). Both were read after detailed
 routing and before the repair after routing (which adds no clock cells), on
 the repair stage's extracted parasitics at SS.
 

@@ -9,9 +9,10 @@ mode per session by ``scripts/report_timing.tcl``. Area is the placed standard-
 cell area without taps. Overflow and DRC apply from global and detailed routing
 on. Run B4 gives its tree timing at SS (setup) and FF (hold) with placement
 parasitics, its global-route overflow and the violations after the first
-detailed-routing iteration, which did not converge. Runs B8, B9, B11 and B13 give sign-
+detailed-routing iteration, which did not converge. Runs B8, B9, B11, B13, B14 and B16 give sign-
 off's figures (extracted parasitics, each corner alone), and their DRC column
-is sign-off's deck. Trials T0 to T9, C2, C3 and G1 and the grid estimates P1 and P2
+is sign-off's deck. Run B15 was stopped in its repair after routing and gives
+only its routing. Trials T0 to T9, C2, C3, C4 and G1 and the grid estimates P1 and P2
 were made on copies of a database, not by ``make``, and G1 and B10 give their
 placement WNS after setup repair. Run B12 is ``make eco`` alone on the routed
 database of B11, on a side branch, and gives the repair stage's own figures. Run B6 was routed from the B4 tree database
@@ -20,37 +21,41 @@ the end of detailed routing.
 
 The table below lists every run that decided something.
 
-====  ======  ===========  ===========  ============  ========  ========  =======  ==========  =========
-Run   Stage   Channels     clk_core     clk_core      Hold      Overflow  DRC      Cell area   Record
-                           WNS (ps)     TNS (ps)      WNS (ps)                     (um2)
-====  ======  ===========  ===========  ============  ========  ========  =======  ==========  =========
-S1    synth   16 and 12    n/a          n/a           n/a       n/a       n/a      9,975 and   s1_first_synthesis.rst
-                                                                                   8,488
-R1    place   16           -295.3       -28,619       -8.7      n/a       n/a      n/a         r1_first_placement.rst
-R2    place   12           -280.6       -50,184       9.0       n/a       n/a      n/a         r2_twelve_channels.rst
-R3    place   12           28.8         0             8.4       n/a       n/a      n/a         r3_write_side.rst
-R5    place   12           11.3         0             9.0       n/a       n/a      n/a         r5_tied_clock_gates.rst
-R6    place   12           8.8          0             8.5       n/a       n/a      n/a         r6_placement.rst
-B1    cts     12           n/a          n/a           n/a       n/a       n/a      n/a         b1_clock_tree_probes.rst
-B4    route   12           -292.6       -12,363       +9.5 FF   0         45,644   n/a         b4_first_tree_and_route.rst
-B6    route   12           n/a          n/a           n/a       0         0        n/a         b5_routing_rule.rst
-B7    final   12           -288.6       n/a           -134.7    0         0        10,769      b7_first_signoff.rst
-T0-9  cts     12           n/a          n/a           n/a       n/a       n/a      n/a         c1_clock_tree_trials.rst
-P1    grid    12           n/a          n/a           n/a       n/a       n/a      n/a         p1_power_grid.rst
-B8    final   12           -175.3       -9,527        -41.0 FF  0         M9.W.5   11,509      b8_second_signoff.rst
-B9    final   12           -175.5       -9,540        -41.2 FF  0         0        11,509      b8_second_signoff.rst
-G1    grt     12           0.0          0             n/a       392       n/a      n/a         g1_write_side_region.rst
-C2    cts     12           n/a          n/a           n/a       n/a       n/a      n/a         c2_branch_buffers.rst
-P2    grid    12           n/a          n/a           n/a       n/a       n/a      n/a         p2_grid_pitch.rst
-B10   grt     12           0.6          0             n/a       677       n/a      n/a         b10_global_route_overflow.rst
-B11   final   12           -14.6        -163          -120.8 FF 0         0        11,598      b11_release_run.rst
-C3    cts     12           n/a          n/a           n/a       n/a       n/a      n/a         c3_region_taps.rst
-B12   eco     12           -97.1        n/a           +4.2 FF   n/a       0        n/a         b12_repair_after_routing.rst
-B13   final   12           -10.2        -19           +2.7 FF   0         0        11,687      b13_region_trees.rst
-====  ======  ===========  ===========  ============  ========  ========  =======  ==========  =========
+====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
+Run   Stage   Channels     clk_core     clk_core      Hold       Overflow  DRC      Cell area   Record
+                           WNS (ps)     TNS (ps)      WNS (ps)                      (um2)
+====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
+S1    synth   16 and 12    n/a          n/a           n/a        n/a       n/a      9,975 and   s1_first_synthesis.rst
+                                                                                    8,488
+R1    place   16           -295.3       -28,619       -8.7       n/a       n/a      n/a         r1_first_placement.rst
+R2    place   12           -280.6       -50,184       9.0        n/a       n/a      n/a         r2_twelve_channels.rst
+R3    place   12           28.8         0             8.4        n/a       n/a      n/a         r3_write_side.rst
+R5    place   12           11.3         0             9.0        n/a       n/a      n/a         r5_tied_clock_gates.rst
+R6    place   12           8.8          0             8.5        n/a       n/a      n/a         r6_placement.rst
+B1    cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b1_clock_tree_probes.rst
+B4    route   12           -292.6       -12,363       +9.5 FF    0         45,644   n/a         b4_first_tree_and_route.rst
+B6    route   12           n/a          n/a           n/a        0         0        n/a         b5_routing_rule.rst
+B7    final   12           -288.6       n/a           -134.7     0         0        10,769      b7_first_signoff.rst
+T0-9  cts     12           n/a          n/a           n/a        n/a       n/a      n/a         c1_clock_tree_trials.rst
+P1    grid    12           n/a          n/a           n/a        n/a       n/a      n/a         p1_power_grid.rst
+B8    final   12           -175.3       -9,527        -41.0 FF   0         M9.W.5   11,509      b8_second_signoff.rst
+B9    final   12           -175.5       -9,540        -41.2 FF   0         0        11,509      b8_second_signoff.rst
+G1    grt     12           0.0          0             n/a        392       n/a      n/a         g1_write_side_region.rst
+C2    cts     12           n/a          n/a           n/a        n/a       n/a      n/a         c2_branch_buffers.rst
+P2    grid    12           n/a          n/a           n/a        n/a       n/a      n/a         p2_grid_pitch.rst
+B10   grt     12           0.6          0             n/a        677       n/a      n/a         b10_global_route_overflow.rst
+B11   final   12           -14.6        -163          -120.8 FF  0         0        11,598      b11_release_run.rst
+C3    cts     12           n/a          n/a           n/a        n/a       n/a      n/a         c3_region_taps.rst
+B12   eco     12           -97.1        n/a           +4.2 FF    n/a       0        n/a         b12_repair_after_routing.rst
+B13   final   12           -10.2        -19           +2.7 FF    0         0        11,687      b13_region_trees.rst
+C4    cts     12           n/a          n/a           n/a        n/a       n/a      n/a         c4_root_distribution.rst
+B14   final   12           -9.2         -93           -31.4 SS   0         0        11,635      b16_root_spine.rst
+B15   route   12           n/a          n/a           n/a        0         0        n/a         c4_root_distribution.rst
+B16   final   12           -15.0        -284          +6.1 FF    0         0        11,642      b16_root_spine.rst
+====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
-The picture ``routed_b13.png`` shows run B13 and ``routed_b11.png`` run B11,
-the release run (both have the placement of B11).
+The picture ``routed_b16.png`` shows run B16, ``routed_b13.png`` run B13 and ``routed_b11.png`` run B11,
+the release run (all three have the placement of B11).
 ``routed_b8.png`` shows run B9 (its cells are those of B8), and
 ``placed_r6.png`` shows run R6, with cells coloured by unit and the register
 files in dark grey. It is written by ``scripts/layout_picture.py``.

@@ -12,40 +12,42 @@ and registers are in [doc/interface.rst](doc/interface.rst), the integration
 notes are in [doc/integration.rst](doc/integration.rst), and the review of the
 plan is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed database of run B13, cells coloured by unit, register files dark grey](runs/routed_b13.png)
+![Routed database of run B16, cells coloured by unit, register files dark grey](runs/routed_b16.png)
 
 ## Status
 
-The design is **not signed off**. The latest run is B13: `make signoff` on 8
-threads in a clean clone, whose every stage input equals commit 583c6ab, with
-synthesis, floorplan and placement taken over from release 1.0's build by
-their content stamps (record [runs/b13_region_trees.rst](runs/b13_region_trees.rst)).
-Its first sign-off gave SIGNOFF FAIL, because the pending list still held rows
-for hold, which now passes, lacked rows for two new misses, and the recorded
-figures were release 1.0's. The second sign-off of the same build ran at
-commit 924b30a (pending list updated, figures recorded) and gave
-`SIGNOFF OPEN gfpm (not signed off): 25 passed; open: slack, clocks,
-electrical`, with every miss on the pending list. The excerpt is
-[runs/b13_signoff.txt](runs/b13_signoff.txt), the cross-ratio skew summary
-[runs/b13_skew_summary.rst](runs/b13_skew_summary.rst). `signoff run --release`
-was not run on this build. The project's clock report fails (insertion and
-skew); its SLVT, scan-shift and four-state reset checks pass on the final
-netlist.
+The design is **not signed off**. The latest run is B16: `make signoff` on 7
+threads in a clean clone, whose every stage input equals commit 73b1676, with
+synthesis, floorplan and placement taken over from run B13's build (release
+1.0's placement) by their content stamps (record
+[runs/b16_root_spine.rst](runs/b16_root_spine.rst)). Its sign-off gave `SIGNOFF OPEN gfpm (not signed off):
+28 passed; open: slack`, the one open item being setup at SS, which stands on
+the pending list. A second run of the command on the same build with
+`--record` (27 passed; open: slack) wrote `runs/signoff.csv`. The
+excerpt is [runs/b16_signoff.txt](runs/b16_signoff.txt). `signoff run
+--release` was not run on this build. The figures below come from that build;
+the flow's stage inputs at the head of the branch are still those of commit
+73b1676 (later commits change records, documents and the pending list only). The project's clock report fails
+(insertion of clk_core and clk_quarter at SS in func mode and of clk_core
+in shift mode, and 23 cross-ratio pairs at SS); its SLVT, scan-shift and four-state
+reset checks pass on the final netlist.
 
 Release 1.0 remains run B11 ([runs/b11_release_run.rst](runs/b11_release_run.rst)),
 `SIGNOFF OPEN gfpm (not signed off): 25 passed; open: slack, clocks, electrical`.
 
-Against B11, run B13 closes hold at every corner in both modes, including the
-shift-mode output hold, brings setup at SS from -14.6 to -10.2 ps, port-register
-skew from 97.5 to 50.7 ps and the cross-ratio pairs over 80 ps from 19,425 to
-5,346 at SS, and clk_core's latest sink from 492.6 to 423.6 ps. It loses
-elsewhere: clk_quarter's latest sink went from 517.1 to 555.4 ps, the tree
-builder, now run on the region taps only, no longer buffers the scan_clk port,
-and one clock pin at the north edge has 60.6 ps of slew at TT against 60 ps. Setup at SS, signal slew, clock
-insertion and skew, port-register skew, the scan_clk port buffer and that clock
-pin stand in `signoff/pending` with their figures, causes and attempts. IR drop,
-DRC, LVS, the RTL comparison, equivalence, gate simulation, crossings, the
-bench, coverage and mutants pass.
+Against run B13, B16 closes signal slew, port-register skew, clock-pin slew
+and the scan_clk port buffer, keeps hold closed at every corner, and brings
+the clock trees at SS to clk_core 332.0 to 366.0 ps, clk_half 319.9 to
+337.1 ps and clk_quarter 375.3 to 421.7 ps (B13: 312.1 to 423.6, 320.0 to
+337.5 and 347.0 to 555.4 ps), with 23 cross-ratio pairs over 80 ps (B13:
+5,346). The root nets, which the tree builder had
+run across the register files, now run above the macro band (record
+[runs/c4_root_distribution.rst](runs/c4_root_distribution.rst)). Setup at SS
+is open at -15.0 ps (-10.2 ps in B13), and clock insertion stays over its
+limits: clk_core by 16.0 ps, clk_quarter by 1.7 ps. Both stand in
+`signoff/pending` with their figures, causes and attempts. IR drop, DRC, LVS,
+the RTL comparison, equivalence, gate simulation, crossings, the bench,
+coverage and mutants pass.
 
 ### RTL freeze
 
@@ -57,34 +59,34 @@ failing test.
 
 ### Targets against measured results
 
-Figures are from run B13 (SS is 0.63 V and 100 C, with extracted parasitics
+Figures are from run B16 (SS is 0.63 V and 100 C, with extracted parasitics
 and 5% OCV), except where another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS, func | >= 0 ps | SS -10.2 ps, 8 endpoints (open); TT +181.6 ps; FF +282.6 ps | B13 |
-| Setup WNS, shift | >= 0 ps | SS +6,270 ps, TT +6,475 ps, FF +6,563 ps | B13 |
-| Hold WNS, func | >= 0 ps | SS +30.8 ps, TT +17.0 ps, FF +2.7 ps | B13 |
-| Hold WNS, shift, and shift-mode output hold | >= 0 ps | SS +30.8, TT +17.0, FF +2.7 ps; outputs +35.2, +18.6 and +5.7 ps | B13 |
-| Insertion from the clk_core pin to clk_core flops, SS | at most 350 ps | 423.6 ps (open) | B13 |
-| Insertion to divided-clock flops, SS | at most 420 ps | clk_half 337.5 ps, clk_quarter 555.4 ps (open) | B13 |
-| Skew within each clock, SS | at most 80 ps | clk_core 111.5 ps (open), clk_half 17.6 ps, clk_quarter 208.4 ps (open) | B13 |
-| Skew of cross-ratio register pairs | at most 80 ps | 5,346 of 47,052 pairs over at SS, 708 at FF (open) | B13 |
-| Clock-pin slew at TT (sign-off) | at most 60 ps | 60.6 ps on 1 of 13,442 pins (open) | B13 |
-| Port register skew (sign-off) | at most 47 ps | 50.7 ps on 2 of 106 port registers (open) | B13 |
-| Signal slew (sign-off) | Liberty, 320 ps | 36 pins over at SS, worst 0.521 ns (open) | B13 |
-| Input ports buffered (sign-off) | every port | scan_clk unbuffered (open) | B13 |
-| SLVT share of cells | at most 28% | 7.89% | B13 |
-| Static IR drop per rail, SS | at most 3% | VDD 2.84% (17.9 mV), VSS 2.46% (15.5 mV) | B13 |
-| Die area (goal) | at most 26,880 um2 | 26,880 um2 | B13 |
-| DRC, LVS and routing (sign-off) | pass, no router violations | pass, 0 | B13 |
-| Cells (sign-off ceiling 96,000) | at most 96,000 | 73,486 after synthesis, 77,181 placed | B13 |
-| Power at the workload, SS | none | 89.1 mW, of which the register files 59.3 mW | B13 |
-| Client payload carried at 79% load | at least 53.0 Gb/s | 53.605 Gb/s | B13 |
-| Bench, coverage, mutants (sign-off) | pass | lines 100%, branches 99.2%, mutants caught 28 of 30 and 20 of 20 | B13 |
-| Bench on the synthesized and final netlists (sign-off gatesim) | pass | 24 of 24 | B13 |
-| Scan shift through every chain, final netlist | pass | 16 chains, 13,419 flops | B13 |
-| No control output unknown after reset (Icarus) | pass | RTL, synthesized and final netlists pass | B13 |
+| Setup WNS, func | >= 0 ps | SS -15.0 ps, 38 endpoints (open); TT +217.7 ps; FF +289.9 ps | B16 |
+| Setup WNS, shift | >= 0 ps | SS +6,296 ps, TT +6,492 ps, FF +6,571 ps | B16 |
+| Hold WNS, func | >= 0 ps | SS +28.8 ps, TT +14.7 ps, FF +6.6 ps | B16 |
+| Hold WNS, shift, and shift-mode output hold | >= 0 ps | SS +28.8, TT +14.7, FF +6.1 ps; outputs +72.3, +42.9 and +18.6 ps | B16 |
+| Insertion from the clk_core pin to clk_core flops, SS | at most 350 ps | 366.0 ps (open); in shift mode, from scan_clk, 401.8 ps (open) | B16 |
+| Insertion to divided-clock flops, SS | at most 420 ps | clk_half 337.1 ps, clk_quarter 421.7 ps (open) | B16 |
+| Skew within each clock, SS | at most 80 ps | clk_core 34.0 ps, clk_half 17.2 ps, clk_quarter 46.3 ps | B16 |
+| Skew of cross-ratio register pairs | at most 80 ps | 23 of 47,052 pairs over at SS (worst 82.0 ps), none at FF (open) | B16 |
+| Clock-pin slew at TT (sign-off) | at most 60 ps | 27.9 ps | B16 |
+| Port register skew (sign-off) | at most 47 ps | 8.8 ps at SS, 13.3 ps at FF (clk_core) | B16 |
+| Signal slew (sign-off) | Liberty, 320 ps | no pin over at any corner, worst 0.315 ns at SS | B16 |
+| Input ports buffered (sign-off) | every port | every port | B16 |
+| SLVT share of cells | at most 28% | 7.90% | B16 |
+| Static IR drop per rail, SS | at most 3% | VDD 2.83% (17.9 mV), VSS 2.35% (14.8 mV) | B16 |
+| Die area (goal) | at most 26,880 um2 | 26,880 um2 | B16 |
+| DRC, LVS and routing (sign-off) | pass, no router violations | pass, 0 | B16 |
+| Cells (sign-off ceiling 96,000) | at most 96,000 | 73,486 after synthesis, 77,181 placed | B16 (placement of B11) |
+| Power at the workload, SS | none | 89.1 mW | B16 |
+| Client payload carried at 79% load | at least 53.0 Gb/s | 53.605 Gb/s | B16 |
+| Bench, coverage, mutants (sign-off) | pass | lines 100%, branches 99.2%, mutants caught 28 of 30 and 20 of 20 | B16 |
+| Bench on the synthesized and final netlists (sign-off gatesim) | pass | 24 of 24 | B16 |
+| Scan shift through every chain, final netlist | pass | 16 chains, 13,419 flops | B16 |
+| No control output unknown after reset (Icarus) | pass | RTL, synthesized and final netlists pass | B16 |
 
 What is closed:
 
@@ -95,50 +97,47 @@ What is closed:
   coverage, mutant and gate simulation checks. The two surviving mutants change
   no output (review rows I16 and I17).
 - Constraints for both modes, synthesis, floorplan, macro and pin placement,
-  power grid in the floorplan stage (IR drop 2.84% with the register files at
+  power grid in the floorplan stage (IR drop 2.83% with the register files at
   their kit view's power), scan swap and stitching with each chain ending on a
   flop that its domain reset holds, placement, clock trees by region without
-  clock gates, repair on global-route parasitics, routing, repair after routing
-  in two passes (SS, then hold at FF with the slow corner loaded) that routes
-  again from a written database when the router finds a pin without access,
-  GDS, and hand-off views with stand-alone SDC and the cross-ratio skew report,
-  all built by `make`.
+  clock gates with root nets built above the macro band, repair on
+  global-route parasitics, routing, repair after routing in two passes (SS,
+  with a buffer at far loads over the slew limit, then hold at FF with the
+  slow corner loaded) that routes again from a written database when the
+  router finds a pin without access, GDS, and hand-off views with stand-alone
+  SDC and the cross-ratio skew report, all built by `make`.
 - Hold at every corner in both modes, shift-mode output hold included.
+- Signal slew and capacitance, clock-pin slew, port-register skew and input
+  port buffers at every corner (sign-off's electrical and clocks checks).
+- Skew within each clock (34.0, 17.2 and 46.3 ps at SS).
 - Sign-off's routing, DRC, LVS, rtl, equiv, gatesim, structure, crossings,
   power, grid, ir, macros, placement, sdc and constraint checks on the routed
   database.
 
-What is open (also in `signoff/pending`):
+What is open (setup and the clock targets also in `signoff/pending`):
 
-- Setup at SS (-10.2 ps on 8 endpoints, from the input port cli_channel[2],
-  whose path carries four hold buffers, 0.44 ns at SS). The
-  repair after routing reached +10.8 ps on its estimate and -4.3 ps after its
-  route, and the FF hold pass cost 5.9 ps; a third SS pass stopped inside
-  repair_timing with RSZ-0074 and the stage now ends after two passes.
-- Signal slew, 36 pins at SS: 30 of them load net14162, whose driver stands in
-  channel 0 of the macro band and whose loads stand in channel 1, so the net is
-  routed round the register files; repair_design sizes nets on placement trees
-  and does not see the detour. Three attempts (wire length repair at placement,
-  repair on global-route parasitics, repair after routing) are recorded.
-- Clock trees: clk_core and clk_quarter miss insertion (423.6 and 555.4 ps) and
-  skew (111.5 and 208.4 ps) after routing, with 5,346 cross-ratio pairs over
-  80 ps at SS. The divided trees start about 120 ps after clk_core, the
-  clk_core root is delayed 66 ps to their mean, and after routing the band
-  channel regions of clk_quarter came some 100 ps later than at the tree stage.
-  Three attempts: the stock tree with trials T0 to T9 (records B1 and C1), branch
-  buffers moved to their leaves (C2, run B11) and trees by region (C3, run
-  B13). A faster divider path, a change to the clock generator's RTL, has not
-  been tried.
-- Port skew of two clk_core port registers (50.7 ps against 47 ps), from the
-  channel regions' late arrival.
-- The scan_clk port has no input buffer, since the tree builder runs on the
-  region taps only; and one clk_quarter clock pin at the north edge
-  (u_rst_quarter.sync_first) has 60.6 ps of slew at TT, on a leaf net whose
-  buffer stands 84 um away. Both came with the trees by region and are not
-  repaired in this build. The tree stage now gives scan_clk a root buffer of
-  its own (tried at the tree stage only, trial rt6 of record C3), so the flow
-  at the head of the branch differs from run B13's build in `flow/cts.tcl`,
-  and in the TNS column that `flow/grt_repair.tcl` prints (now in ps).
+- Setup at SS, -15.0 ps on 38 endpoints, u_framer.prep_take_last to
+  u_framer.committed[1212]: a path of about 900 ps at SS through two nets of
+  27 and 44 loads whose far loads see 100 to 110 ps of wire after routing. The
+  repair after routing reached +26.9 ps on its estimate with a 25 ps margin
+  and -15.0 ps after its route (+10.8 and -9.2 ps with 10 ps in run B14); a
+  third pass stopped with RSZ-0074 in run B13, so the stage ends after two.
+  Attempts: repair on global-route parasitics (B11) and the repair after
+  routing of B13, B14 and B16.
+- Clock insertion at SS: clk_core 366.0 ps against 350 ps (the register file
+  wclk pins of the band's upper row and channel registers are the latest),
+  clk_quarter 421.7 ps against 420 ps; and 23 of 47,052 cross-ratio pairs at
+  SS between 80 and 82.0 ps (none at FF). In shift mode the clk_core tree
+  carries scan_clk at 367.8 to 401.8 ps at SS through the same root delay
+  buffers, while the divided trees skip their dividers. clk_quarter starts about 107 ps
+  after clk_core at its root (divider flop, buffer and root mux), and with the
+  clocks 34 and 46 ps wide their ranges do not fit the 350 and 420 ps limits
+  and the 80 ps pair limit at once: moving clk_core earlier, which its root's
+  delay buffers allow, would take the worst pair further over. Four attempts:
+  the stock tree with trials T0 to T9 (records B1 and C1), branch buffers
+  moved to their leaves (C2, run B11), trees by region (C3, run B13) and root
+  nets above the band (C4, runs B14 and B16). A faster divider path, a change
+  to the clock generator's RTL (review row I19), has not been tried.
 - Placing the write control in a region above the band overflowed global
   routing on M6 (record G1); it needs the read side held north of the band as
   well.
