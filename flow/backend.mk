@@ -32,6 +32,16 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
 export CLOCK_LAYERS         = M5-M7
 
+# Resistance-aware global routing: the router takes the nets whose wires are
+# long for their resistance to the upper layers. In run B16 the worst setup
+# paths at SS ran through nets of 27 and 44 loads routed on M2 and M3
+# (net10442: 45 pins, about 87 um of wire, 65 to 70 ps from its buffer to the
+# far loads after routing, slew 0.20 ns there). On run B16's tree, the global
+# route took SS setup before repair from -343.6 to -49.6 ps (total negative
+# slack -153,373 to -12,198 ps) and after the stage's repair from -22.0 to
+# +0.4 ps (trial E2, record S1).
+export ENABLE_RESISTANCE_AWARE = 1
+
 # Repair after global routing would see both corners at once, and with them
 # the false hold misses of the divided clocks. Slew and setup are repaired in
 # a hook of their own instead.

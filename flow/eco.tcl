@@ -311,7 +311,7 @@ foreach name [dict keys $destroyed] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 
 # A pass that changed nothing keeps the routing as it is. Otherwise the route
 # runs in a session of its own on the database written here, since a second

@@ -22,14 +22,14 @@ grt_figures before
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 estimate_parasitics -global_routing
 grt_figures design
 
 repair_timing_helper -setup -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 estimate_parasitics -global_routing
 grt_figures setup
 
