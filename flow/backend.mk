@@ -39,7 +39,7 @@ export CLOCK_LAYERS         = M5-M7
 # far loads after routing, slew 0.20 ns there). On run B16's tree, the global
 # route took SS setup before repair from -343.6 to -49.6 ps (total negative
 # slack -153,373 to -12,198 ps) and after the stage's repair from -22.0 to
-# +0.4 ps (trial E2, record S1).
+# +0.4 ps (trial W1).
 export ENABLE_RESISTANCE_AWARE = 1
 
 # Repair after global routing would see both corners at once, and with them
