@@ -191,7 +191,7 @@ eco-passes:
 	        pass=$$((pass + 1)); output=$(abspath $(RESULTS))/5_4_eco_$${pass}_$$corner.odb; \
 	        if ! $(ORFS) $(BACKEND_FLAGS) $(ECO_TARGET) RUN_LOG_NAME_STEM=5_4_eco_$${pass}_$$corner \
 	            ECO_LOG=$(abspath $(ECO_LOGS))/5_4_eco_$${pass}_$$corner.log \
-	            ECO_CORNER=$$corner ODB_IN=$$input ODB_OUT=$$output; then \
+	            ECO_CORNER=$$corner ECO_PASS=$$pass ODB_IN=$$input ODB_OUT=$$output; then \
 	            test $$pass -gt 1 || exit 1; \
 	            echo "eco: pass $$pass ($$corner) stopped, the database before it is kept"; \
 	            stopped=1; break; \

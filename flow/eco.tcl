@@ -213,6 +213,15 @@ proc buffer_far_loads {distance_um} {
   return $inserted
 }
 
+# A later SS pass, after the FF pass, only sizes cells. Buffering moves take
+# their trees from the global routes, which this session holds only for the
+# nets that it routes again: a third pass of run B13 stopped in repair_timing
+# with RSZ-0074 (no global route tree for net11084) after a series of RSZ-0075
+# (no buffered net for u_framer.prep_take_last). What the first SS pass
+# leaves are drivers too weak for their routed loads: in trial W1 a BUFx2 with
+# 20 loads and a BUFx3 driving 36 fF (u_wr_ctrl.head to commit_pointer[80],
+# -2.8 ps).
+set later_pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) > 1}]
 if {$corner eq "SS"} {
   buffer_far_loads 20.0
   report_figures loads
@@ -220,7 +229,12 @@ if {$corner eq "SS"} {
   report_figures design
   # Removing a buffer merges two nets, and the incremental global router then
   # stops with GRT-0703 on the merged route.
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  if {$later_pass} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal \
+        -skip_buffering -skip_gate_cloning -verbose
+  } else {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  }
   report_figures setup
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose

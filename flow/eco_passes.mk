@@ -4,11 +4,12 @@
 # =============================================================================
 
 # Slew, setup and hold at SS first, then hold at FF, judged at SS, TT and FF.
-# A third pass at SS stopped in run B13 inside repair_timing with RSZ-0074
-# (no global route tree for net11084 on the database of the FF pass), so the
-# stage ends after two.
+# A third pass goes to the first corner that still fails. A third pass at SS
+# stopped in run B13 inside repair_timing with RSZ-0074 (no global route tree
+# for net11084 on the database of the FF pass) while buffering; a later SS
+# pass now sizes cells only (flow/eco.tcl), and a pass that stops is left out.
 ECO_FIRST = SS FF
-ECO_MAX   = 2
+ECO_MAX   = 3
 
 # Buffer that the SS pass puts beside loads over the slew limit whose driver
 # stands more than 20 um away, on nets routed round the register files
