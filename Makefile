@@ -142,6 +142,8 @@ GRT_INPUTS   = $(SETTINGS) flow/backend.mk flow/route.tcl flow/grt_repair.tcl
 ROUTE_INPUTS = $(SETTINGS) flow/backend.mk
 ECO_INPUTS   = $(SETTINGS) flow/backend.mk flow/eco_passes.mk flow/eco.tcl flow/eco_route.tcl flow/eco_judge.tcl flow/route.tcl constraints/gfpm_eco.sdc \
                constraints/gfpm_scan_ports.sdc constraints/gfpm_shift_ports.sdc
+ALONE_INPUTS = $(SETTINGS) flow/backend.mk flow/eco_alone.tcl flow/eco_route.tcl flow/eco_judge.tcl flow/route.tcl \
+               constraints/gfpm_eco.sdc constraints/gfpm_scan_ports.sdc constraints/gfpm_shift_ports.sdc
 FINAL_INPUTS = $(SETTINGS) flow/backend.mk flow/final.tcl
 
 # A placement copied into the results folder is taken up with PLACED=given.
@@ -151,7 +153,7 @@ PLACED_STAMP = $(if $(filter given,$(PLACED)),,$(STAMPS)/place)
 # reports the same figures from extracted parasitics.
 BACKEND_FLAGS = SKIP_REPORT_METRICS=1
 
-.PHONY: cts grt route eco final views signoff
+.PHONY: cts grt route eco alone final views signoff
 
 cts: $(STAMPS)/cts
 $(STAMPS)/cts: $(PLACED_STAMP) FORCE
@@ -211,11 +213,35 @@ eco-passes:
 	                 $(ECO_LOGS)/5_4_judge_$$pass.txt | head -1); \
 	    test -z "$$stopped" || break; \
 	done; \
+	cp $$input $(abspath $(RESULTS))/5_4_eco.odb; \
 	cp $$input $(abspath $(RESULTS))/5_route.odb
 
+# Hold at FF read alone, as the judge and sign-off read it (flow/eco_alone.tcl),
+# on the repair stage's result, then judged at SS, TT and FF. The result is
+# the routed database of the final stage.
+ALONE_TARGET = run RUN_SCRIPT=$(CURDIR)/flow/eco_alone.tcl ECO_SDC=constraints/gfpm_eco.sdc
+
+alone: $(STAMPS)/alone
+$(STAMPS)/alone: $(STAMPS)/eco FORCE
+	$(call run_command_stage,alone,$(ALONE_INPUTS),$(STAMPS)/eco,$(MAKE) --no-print-directory eco-alone)
+
+.PHONY: eco-alone
+eco-alone:
+	@input=$(abspath $(RESULTS))/5_4_eco.odb; output=$(abspath $(RESULTS))/5_5_alone_FF.odb; \
+	$(ORFS) $(BACKEND_FLAGS) $(ALONE_TARGET) RUN_LOG_NAME_STEM=5_5_alone_FF \
+	    ECO_CORNER=FF ODB_IN=$$input ODB_OUT=$$output || exit 1; \
+	for corner in SS TT FF; do \
+	    $(ORFS) $(BACKEND_FLAGS) $(ECO_JUDGE) RUN_LOG_NAME_STEM=5_5_judge_$$corner \
+	        ECO_CORNER=$$corner ODB_IN=$$output SPEF_IN=$${output%.odb}.after.spef > /dev/null & \
+	done; \
+	wait; \
+	grep -h '^JUDGE' $(ECO_LOGS)/5_5_judge_*.log | tee $(ECO_LOGS)/5_5_judge.txt; \
+	test $$(grep -c '^JUDGE' $(ECO_LOGS)/5_5_judge.txt) -eq 3 || exit 1; \
+	cp $$output $(abspath $(RESULTS))/5_route.odb
+
 final: $(STAMPS)/final
-$(STAMPS)/final: $(STAMPS)/eco FORCE
-	$(call run_stage,final,$(FINAL_INPUTS),$(STAMPS)/eco,$(BACKEND_FLAGS) do-finish do-gds)
+$(STAMPS)/final: $(STAMPS)/alone FORCE
+	$(call run_stage,final,$(FINAL_INPUTS),$(STAMPS)/alone,$(BACKEND_FLAGS) do-finish do-gds)
 	@$(MAKE) --no-print-directory views
 
 # Hand-off views
