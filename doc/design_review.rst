@@ -538,7 +538,7 @@ that led to it.
        clk_core tree (divider flop, buffer, root mux and driver at SS), so the
        clk_core root is delayed to their mean to hold the cross-ratio pairs,
        and clk_core insertion stays above 350 ps (423.6 ps in run B13, 366.0 ps
-       in run B16).
+       in run B16, 351.5 ps in run B17).
      - serious
      - Open. A faster divider path needs a change to gfpm_clkgen; the trees
        below the roots have been tried four ways (records C1, C2, C3 and C4).

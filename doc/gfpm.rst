@@ -798,8 +798,9 @@ The divided trees start one flop later than the clk_core tree, which the 70 ps
 difference between the insertion limits allows for. Quarter-to-core transfers and
 the macro read paths must also meet hold at the FF corner under these limits.
 The macro clock pins are meant to sit at the early end of their clock's 80 ps
-window; in run B16 the wclk pins of the band's upper row came out among the
-latest clk_core sinks, which is open.
+window; in runs B16 and B17 the wclk pins of the band's upper row came out
+among the latest clk_core sinks (in B17 those of u_ram_1 and u_ram_3 are the
+two latest, at 351.3 and 351.5 ps at SS), which is open.
 fakeregfile_128x64 needs 50 ps of hold on every input, and the early macro clock
 turns skew into hold margin, which keeps hold buffers out of the 12 um channels.
 

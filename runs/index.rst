@@ -52,10 +52,12 @@ C4    cts     12           n/a          n/a           n/a        n/a       n/a  
 B14   final   12           -9.2         -93           -31.4 SS   0         0        11,635      b16_root_spine.rst
 B15   route   12           n/a          n/a           n/a        0         0        n/a         c4_root_distribution.rst
 B16   final   12           -15.0        -284          +6.1 FF    0         0        11,642      b16_root_spine.rst
+W1    route   12           -26.4        -1,063        -5.4 SS    0         0        n/a         w1_resistance_aware_routing.rst
+B17   final   12           +9.6         0             +5.1 FF    0         0        11,601      w1_resistance_aware_routing.rst
 ====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
-The picture ``routed_b16.png`` shows run B16, ``routed_b13.png`` run B13 and ``routed_b11.png`` run B11,
-the release run (all three have the placement of B11).
+The picture ``routed_b17.png`` shows run B17, ``routed_b16.png`` run B16, ``routed_b13.png`` run B13 and ``routed_b11.png`` run B11,
+the release run (all four have the placement of B11).
 ``routed_b8.png`` shows run B9 (its cells are those of B8), and
 ``placed_r6.png`` shows run R6, with cells coloured by unit and the register
 files in dark grey. It is written by ``scripts/layout_picture.py``.
