@@ -193,6 +193,30 @@ Moving the whole clk_core tree earlier at its root would take the worst pair
 over 80 ps once the move passes 1.7 ps, so only those sinks may move. In
 shift mode the clk_core tree carries scan_clk at 356.1 to 390.8 ps at SS.
 
+Trial W7 (timing only, no route): on B17's final database with sign-off's SS
+parasitics, the two pins' buffers (BUFx12f, SLVT) were swapped for six other
+sizes and the late rising arrival at the wclk pins read again (u_ram_1,
+u_ram_3, ps):
+
+============  ==============
+Pin buffer    Arrival (ps)
+============  ==============
+BUFx12f       351.5, 351.3
+BUFx16f       352.9, 352.6
+BUFx24        356.7, 356.3
+BUFx12        358.5, 358.2
+BUFx10        357.5, 357.1
+BUFx8         362.5, 362.1
+BUFx6f        358.4, 358.2
+BUFx4f        368.0, 367.7
+============  ==============
+
+No other size is faster: a larger buffer loads the leaf net of
+clkbuf_1_1__f_clk_core_root_tap_channel0 (11 loads, 38 fF) more than it
+gains, a smaller one drives the pin's 25 fF more slowly. What is left is the
+channel 0 tap's tree above the pins, whose tap carries two balance delay
+buffers (about 27 ps).
+
 Sign-off
 ========
 

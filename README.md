@@ -137,9 +137,12 @@ What is open (clk_core insertion also in `signoff/pending`):
   buffer and root mux). Attempts: the stock tree with trials T0 to T9
   (records B1 and C1), branch buffers moved to their leaves (C2, run B11),
   trees by region (C3, run B13), root nets above the band (C4, runs B14 and
-  B16) and the routing of run B17. Not yet tried: a stronger buffer at the
-  two register file wclk pins, and a faster divider path, a change to the
-  clock generator's RTL (review row I19).
+  B16) and the routing of run B17. Another size of the two pins' buffers does
+  not help (trial W7: BUFx12f is the fastest of seven sizes, the arrival
+  follows the channel 0 tap tree above the pins). Not yet tried: driving the
+  two pins from higher in that tree or through fewer of the region's balance
+  buffers, and a faster divider path, a change to the clock generator's RTL
+  (review row I19).
 - Placing the write control in a region above the band overflowed global
   routing on M6 (record G1); it needs the read side held north of the band as
   well.
