@@ -238,8 +238,12 @@ The command was then run a second time on the same build with ``--record``::
     SIGNOFF PASS gfpm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 which wrote ``runs/signoff.csv`` from B17's figures (the record check does
-not judge while it records). ``signoff run --release`` was not run on this
-build.
+not judge while it records), and a third time, plain, with the record check
+comparing the figures with that file::
+
+    SIGNOFF PASS gfpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run --release`` was not run on this build.
 
 The project's own checks on B17: ``clock_report.tcl`` fails in func mode at
 SS (clk_core insertion, 351.5 ps) and in shift mode at SS (clk_core

@@ -27,9 +27,11 @@ check, whose figures had moved from run B16's `runs/signoff.csv` (setup slack
 +9.6 ps against -15.0 ps, wire length 628,822 um against 653,004 um).
 A second run of the command on the same build with `--record` gave `SIGNOFF
 PASS gfpm: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults, record` and wrote `runs/signoff.csv`; the record check does not judge
-while it records, and the block is called signed off only once the command
-passes with it judged and the project's own checks pass.
+faults, record` and wrote `runs/signoff.csv`, and a third run on the same
+build, with the record check judging the committed figures, gave `SIGNOFF
+PASS gfpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`. The block is still not signed off: `make signoff` itself ended on
+the record failure, and the project's clock report fails (below).
 The excerpt is [runs/b17_signoff.txt](runs/b17_signoff.txt). `signoff run
 --release` was not run on this build. The figures below come from that build;
 the flow's stage inputs at the head of the branch are still those of commit
