@@ -140,9 +140,11 @@ FORCE:
 CTS_INPUTS   = $(SETTINGS) flow/backend.mk flow/cts.tcl flow/clock_join.tcl flow/post_cts.tcl flow/hold.tcl
 GRT_INPUTS   = $(SETTINGS) flow/backend.mk flow/route.tcl flow/grt_repair.tcl
 ROUTE_INPUTS = $(SETTINGS) flow/backend.mk
-ECO_INPUTS   = $(SETTINGS) flow/backend.mk flow/eco_passes.mk flow/eco.tcl flow/eco_route.tcl flow/eco_judge.tcl flow/route.tcl constraints/gfpm_eco.sdc \
+ECO_INPUTS   = $(SETTINGS) flow/backend.mk flow/eco_passes.mk flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_judge.tcl flow/route.tcl constraints/gfpm_eco.sdc \
                constraints/gfpm_scan_ports.sdc constraints/gfpm_shift_ports.sdc
-ALONE_INPUTS = $(SETTINGS) flow/backend.mk flow/eco_alone.tcl flow/eco_route.tcl flow/eco_judge.tcl flow/route.tcl \
+PINS_INPUTS  = $(SETTINGS) flow/backend.mk flow/clock_pins.tcl flow/eco_common.tcl flow/eco_route.tcl flow/route.tcl \
+               constraints/gfpm_func.sdc constraints/gfpm_core.sdc constraints/gfpm_scan_ports.sdc constraints/gfpm_shift_ports.sdc
+ALONE_INPUTS = $(SETTINGS) flow/backend.mk flow/eco_alone.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_judge.tcl flow/route.tcl \
                constraints/gfpm_eco.sdc constraints/gfpm_scan_ports.sdc constraints/gfpm_shift_ports.sdc
 FINAL_INPUTS = $(SETTINGS) flow/backend.mk flow/final.tcl
 
@@ -153,7 +155,7 @@ PLACED_STAMP = $(if $(filter given,$(PLACED)),,$(STAMPS)/place)
 # reports the same figures from extracted parasitics.
 BACKEND_FLAGS = SKIP_REPORT_METRICS=1
 
-.PHONY: cts grt route eco alone final views signoff
+.PHONY: cts grt route eco pins alone final views signoff
 
 cts: $(STAMPS)/cts
 $(STAMPS)/cts: $(PLACED_STAMP) FORCE
@@ -216,27 +218,40 @@ eco-passes:
 	cp $$input $(abspath $(RESULTS))/5_4_eco.odb; \
 	cp $$input $(abspath $(RESULTS))/5_route.odb
 
+# Register file clock pins within a margin of their tree's insertion limit at
+# SS are fed from one level higher (flow/clock_pins.tcl).
+PINS_TARGET = run RUN_SCRIPT=$(CURDIR)/flow/clock_pins.tcl CLOCK_PIN_SDC=constraints/gfpm_func.sdc
+
+pins: $(STAMPS)/pins
+$(STAMPS)/pins: $(STAMPS)/eco FORCE
+	$(call run_command_stage,pins,$(PINS_INPUTS),$(STAMPS)/eco,$(MAKE) --no-print-directory eco-pins)
+
+.PHONY: eco-pins
+eco-pins:
+	@$(ORFS) $(BACKEND_FLAGS) $(PINS_TARGET) RUN_LOG_NAME_STEM=5_5_clock_pins_SS ECO_CORNER=SS \
+	    ODB_IN=$(abspath $(RESULTS))/5_4_eco.odb ODB_OUT=$(abspath $(RESULTS))/5_5_clock_pins_SS.odb
+
 # Hold at FF read alone, as the judge and sign-off read it (flow/eco_alone.tcl),
-# on the repair stage's result, then judged at SS, TT and FF. The result is
+# on the clock pin stage's result, then judged at SS, TT and FF. The result is
 # the routed database of the final stage.
 ALONE_TARGET = run RUN_SCRIPT=$(CURDIR)/flow/eco_alone.tcl ECO_SDC=constraints/gfpm_eco.sdc
 
 alone: $(STAMPS)/alone
-$(STAMPS)/alone: $(STAMPS)/eco FORCE
-	$(call run_command_stage,alone,$(ALONE_INPUTS),$(STAMPS)/eco,$(MAKE) --no-print-directory eco-alone)
+$(STAMPS)/alone: $(STAMPS)/pins FORCE
+	$(call run_command_stage,alone,$(ALONE_INPUTS),$(STAMPS)/pins,$(MAKE) --no-print-directory eco-alone)
 
 .PHONY: eco-alone
 eco-alone:
-	@input=$(abspath $(RESULTS))/5_4_eco.odb; output=$(abspath $(RESULTS))/5_5_alone_FF.odb; \
-	$(ORFS) $(BACKEND_FLAGS) $(ALONE_TARGET) RUN_LOG_NAME_STEM=5_5_alone_FF \
+	@input=$(abspath $(RESULTS))/5_5_clock_pins_SS.odb; output=$(abspath $(RESULTS))/5_6_alone_FF.odb; \
+	$(ORFS) $(BACKEND_FLAGS) $(ALONE_TARGET) RUN_LOG_NAME_STEM=5_6_alone_FF \
 	    ECO_CORNER=FF ODB_IN=$$input ODB_OUT=$$output || exit 1; \
 	for corner in SS TT FF; do \
-	    $(ORFS) $(BACKEND_FLAGS) $(ECO_JUDGE) RUN_LOG_NAME_STEM=5_5_judge_$$corner \
+	    $(ORFS) $(BACKEND_FLAGS) $(ECO_JUDGE) RUN_LOG_NAME_STEM=5_6_judge_$$corner \
 	        ECO_CORNER=$$corner ODB_IN=$$output SPEF_IN=$${output%.odb}.after.spef > /dev/null & \
 	done; \
 	wait; \
-	grep -h '^JUDGE' $(ECO_LOGS)/5_5_judge_*.log | tee $(ECO_LOGS)/5_5_judge.txt; \
-	test $$(grep -c '^JUDGE' $(ECO_LOGS)/5_5_judge.txt) -eq 3 || exit 1; \
+	grep -h '^JUDGE' $(ECO_LOGS)/5_6_judge_*.log | tee $(ECO_LOGS)/5_6_judge.txt; \
+	test $$(grep -c '^JUDGE' $(ECO_LOGS)/5_6_judge.txt) -eq 3 || exit 1; \
 	cp $$output $(abspath $(RESULTS))/5_route.odb
 
 final: $(STAMPS)/final

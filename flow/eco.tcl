@@ -7,6 +7,8 @@ set corner    $::env(ECO_CORNER)
 set stem      [file rootname $::env(ODB_OUT)]
 set started   [clock seconds]
 
+source $::env(PROJECT_DIR)/flow/eco_common.tcl
+
 read_db $::env(ODB_IN)
 set block [ord::get_db_block]
 
@@ -27,18 +29,7 @@ if {$corner eq "FF"} {
 } else {
   set corners [list "" $corner]
 }
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach {name suffix} $corners {
-  set where [expr {$name eq "" ? {} : [list -corner $name]}]
-  foreach vt {R L SL} {
-    read_liberty {*}$where $lib_dir/asap7sc7p5t_AO_${vt}VT_${suffix}_nldm_211120.lib.gz
-    read_liberty {*}$where $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${suffix}_nldm_220122.lib.gz
-    read_liberty {*}$where $lib_dir/asap7sc7p5t_OA_${vt}VT_${suffix}_nldm_211120.lib.gz
-    read_liberty {*}$where $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${suffix}_nldm_220123.lib
-    read_liberty {*}$where $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${suffix}_nldm_211120.lib.gz
-  }
-  read_liberty {*}$where $lib_dir/fakeregfile_128x64.lib
-}
+read_corner_libraries $corners
 
 # The extracted parasitics hold for every corner
 proc read_parasitics {spef} {
@@ -57,19 +48,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Helpers
 # -----------------------------------------------------------------------------
 
-# Extraction rewrites the wires of the database it runs on (200,000 wire
-# entries became 38,000 on a test), and detailed routing then met about a
-# million violations. It runs on the written database in a session of its own.
-proc extract {odb spef} {
-  set script [open $spef.tcl w]
-  puts $script [list read_db $odb]
-  puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script [list extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-  puts $script [list write_spef $spef]
-  close $script
-  exec openroad -no_init -exit -threads 4 $spef.tcl >@ stdout 2>@ stderr
-}
-
 proc report_figures {stage} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -81,27 +59,6 @@ proc report_figures {stage} {
 
 proc elapsed {} {
   return "[expr {[clock seconds] - $::started}] s"
-}
-
-# Each net's pins with their cells' footprints and places, to find the nets
-# that the repair and the legalizer touched. The kit's three Vt flavours of a
-# cell have the same abstract but for the implant layer, so a Vt swap leaves
-# the wires as they are. In run B12's first SS pass 24 of the 31 resized cells
-# were Vt swaps, all their nets were routed again, and setup fell from +10.3 ps
-# before the route to -29.5 ps after it.
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
-      lappend terms "[$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation]"
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
 }
 
 # -----------------------------------------------------------------------------
@@ -133,10 +90,7 @@ puts "Extracted and timed after [elapsed]."
 # Repair
 # -----------------------------------------------------------------------------
 
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters     [cell_masters]
 set pins_before [net_pins]
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -258,142 +212,28 @@ puts "Repaired after [elapsed]."
 # Legalization of new and resized cells
 # -----------------------------------------------------------------------------
 
-set added   {}
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    dict set added $name 1
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    dict set resized $name 1
-  }
-}
+lassign [changed_cells $masters] added resized
 puts "ECO $corner cells added [dict size $added], resized [dict size $resized]"
-
-# Every other cell is locked, so that the legalizer moves only these.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $added $name] || [dict exists $resized $name]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-# New cells keep one site clear on each side, so that they do not take the
-# pin access of their neighbours.
-set new_cells [get_cells -quiet [dict keys $added]]
-if {[llength $new_cells] > 0} {
-  set_placement_padding -instances $new_cells -left 1 -right 1
-}
-if {[catch {detailed_placement} message]} {
-  puts "ECO $corner legalized again without padding: $message"
-  set_placement_padding -global -left 0 -right 0
-  if {[llength $new_cells] > 0} {
-    set_placement_padding -instances $new_cells -left 0 -right 0
-  }
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_cells $added $resized "ECO $corner"
 
 # -----------------------------------------------------------------------------
 # Incremental routing
 # -----------------------------------------------------------------------------
 
-# Nets whose pins changed or moved lose their wires.
-set pins_after [net_pins]
-set destroyed {}
-dict for {name terms} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
-  dict set destroyed $name 1
-}
-set rerouted [dict size $destroyed]
-
-# Only these nets are routed again. Destroying the nets of every cell beside a
-# new or resized one as well (1,275 nets for 119 cells in run B12's first SS
-# pass) did not keep the router from stopping with DRT-1231 on a pin that no
-# new cell stood near, and setup fell from +10.3 ps at the end of the repair to
-# -37.8 ps after the route, on a path of untouched cells whose nets of 27 and
-# 43 loads may have been among those rerouted.
+# Nets whose pins changed or moved lose their wires (flow/eco_common.tcl).
+set rerouted [destroy_changed_wires $pins_before]
 puts "ECO $corner nets rerouted $rerouted"
 
-foreach name [dict keys $destroyed] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -resistance_aware
-
 # A pass that changed nothing keeps the routing as it is. Otherwise the route
-# runs in a session of its own on the database written here, since a second
-# route in a session whose first one stopped kept 729 violations through 64
-# iterations (run B11). When it stops on a pin without an access point, the
-# nets of that pin's cell lose their wires too and the route starts again from
-# this database, up to three times; after that the pass is dropped and its
-# input database passed on.
-proc signal_nets {inst_names} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach name $inst_names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "ECO cannot find the cell $name"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {[$net getSigType] in {POWER GROUND}} continue
-      dict set nets [$net getName] 1
-    }
-  }
-  return [dict keys $nets]
-}
-
-proc inaccessible_pins {log} {
-  set file [open $log]
-  set text [read $file]
-  close $file
-  return [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
-}
-
+# runs in a session of its own (flow/eco_common.tcl); if the router stops
+# three times, the pass is dropped and its input database passed on.
 if {$rerouted > 0} {
-  write_db $stem.unrouted.odb
-  set extra {}
-  for {set attempt 1} {1} {incr attempt} {
-    set list [open $stem.nets w]
-    puts $list [join $extra \n]
-    close $list
-    set log $stem.route_$attempt.log
-    file delete -force $::env(ODB_OUT)
-    set status [catch {
-      exec env ODB_IN=$stem.unrouted.odb NETS_FILE=$stem.nets ODB_OUT=$::env(ODB_OUT) \
-          DRC_REPORT=$stem.drc.rpt openroad -no_init -exit -threads $::env(NUM_CORES) \
-          $::env(PROJECT_DIR)/flow/eco_route.tcl > $log 2>@ stderr
-    }]
-    set routed [expr {!$status && [file exists $::env(ODB_OUT)]}]
-    if {$routed} break
-    set pins {}
-    foreach line [inaccessible_pins $log] {
-      # The log names the cell as the database does, brackets escaped
-      regexp {Pin (\S+) does not} $line -> pin
-      lappend pins [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    }
-    puts "ECO $corner route attempt $attempt stopped: [join [inaccessible_pins $log] {; }]"
-    if {$attempt >= 3 || [llength $pins] == 0} {
-      puts "ECO $corner pass dropped, the router stopped (log $log)"
-      file copy -force $::env(ODB_IN) $::env(ODB_OUT)
-      file copy -force $stem.before.spef $stem.after.spef
-      exit 0
-    }
-    set extra [lsort -unique [concat $extra [signal_nets $pins]]]
+  if {[route_changed_nets $stem $::env(ODB_OUT) "ECO $corner"] == 0} {
+    puts "ECO $corner pass dropped"
+    file copy -force $::env(ODB_IN) $::env(ODB_OUT)
+    file copy -force $stem.before.spef $stem.after.spef
+    exit 0
   }
-  set report [open $stem.drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $report]]
-  close $report
-  puts "ECO $corner routing violations $violations after $attempt attempts"
 } else {
   filler_placement $::env(FILL_CELLS)
   global_connect
