@@ -794,6 +794,19 @@ than the clk_core tree. Their smaller sink counts (about 2,400 and 2,200 against
 8,900) give two fewer levels, and the clk_core root is delayed by buffers to the
 mean arrival of the divided trees.
 
+The insertion limits are counted from the clk_core pin and so hold in func
+mode. In shift mode the three trees carry scan_clk from the scan_clk pin
+through their root muxes, and the clk_core tree's path then includes the scan_clk
+root buffer and the four buffers that delay the clk_core root to the divided
+trees' mean in func mode (62.5 ps at SS in run B17); its insertion from
+scan_clk was 356.1 to 390.8 ps at SS in run B17. At the 10 ns shift period that
+insertion enters only the scan ports' budgets, which the shift-mode constraints
+time and sign-off checks, so the clock report gives it without holding it to
+the limits. The skew limit within each tree holds in both modes, since the hold
+of each chain rests on it. A second root mux for the clk_core tree behind the
+alignment delay would take the shift-mode insertion to about the func figure
+(review row I19).
+
 The divided trees start one flop later than the clk_core tree, which the 70 ps
 difference between the insertion limits allows for. Quarter-to-core transfers and
 the macro read paths must also meet hold at the FF corner under these limits.

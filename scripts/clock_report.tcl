@@ -44,9 +44,13 @@ file mkdir $report_dir
 # Limits
 # -----------------------------------------------------------------------------
 
-# Insertion is counted from the clock's own pin. In shift mode every tree
-# carries scan_clk from the scan_clk pin, and each tree keeps its functional
-# insertion limit and the skew limit within the tree.
+# Insertion is counted from the clock's own pin. The requirements set the
+# insertion limits from the clk_core pin, which carries no clock in shift
+# mode: there every tree carries scan_clk from the scan_clk pin, its insertion
+# is reported and not held to these limits, and each tree keeps the skew
+# limit within the tree, which the hold of its chains rests on. The shift
+# clock's insertion enters only the scan ports' budgets, which sign-off's
+# shift-mode slack checks (specification, Clock trees).
 array set insertion_limit {
   clk_core    350
   clk_half    420
@@ -341,7 +345,8 @@ foreach {tree pattern} $tree_roots {
   set latest   [lindex $arrivals end]
   set skew     [expr {$latest - $earliest}]
   set result   pass
-  if {$latest > $insertion_limit($tree)} {
+  set limit    [expr {$mode eq "func" ? $insertion_limit($tree) : "-"}]
+  if {$mode eq "func" && $latest > $insertion_limit($tree)} {
     set result "FAIL insertion"
     incr misses
   }
@@ -349,9 +354,9 @@ foreach {tree pattern} $tree_roots {
     set result [expr {$result eq "pass" ? "FAIL skew" : "$result, skew"}]
     incr misses
   }
-  set line [format "%-12s %-9s %6d %10.1f %10.1f %8.1f %10d %8d %s" \
+  set line [format "%-12s %-9s %6d %10.1f %10.1f %8.1f %10s %8d %s" \
       $tree $tree_clock($tree) [llength $arrivals] $earliest $latest $skew \
-      $insertion_limit($tree) $skew_limit $result]
+      $limit $skew_limit $result]
   puts $summary $line
   puts "clock_report: $stamp $line"
 }
@@ -394,7 +399,8 @@ puts $arrival_list "Clock arrival at every register, mode $mode, corner $corner 
 puts $arrival_list [format "%-12s %10s %6s  %s" tree arrival_ps limit "register clock pin"]
 foreach {tree pattern} $tree_roots {
   foreach name [lsort $tree_sinks($tree)] {
-    puts $arrival_list [format "%-12s %10.1f %6d  %s" $tree $sink_arrival($name) $insertion_limit($tree) $name]
+    set limit [expr {$mode eq "func" ? $insertion_limit($tree) : "-"}]
+    puts $arrival_list [format "%-12s %10.1f %6s  %s" $tree $sink_arrival($name) $limit $name]
   }
 }
 close $arrival_list
