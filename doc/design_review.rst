@@ -540,8 +540,17 @@ that led to it.
        and clk_core insertion stays above 350 ps (423.6 ps in run B13, 366.0 ps
        in run B16, 351.5 ps in run B17).
      - serious
-     - Open. A faster divider path needs a change to gfpm_clkgen; the trees
-       below the roots have been tried four ways (records C1, C2, C3 and C4).
+     - Closed in func mode by run B18. The latest clk_core sinks of run B17
+       were two wclk pins behind a loaded branch net of the channel 0 tap;
+       after routing, register file clock pins within 5 ps of their limit are
+       fed from one level higher in their tree (record C5), and the latest
+       clk_core sink is a register at 347.8 ps. In shift mode the clk_core
+       tree carries scan_clk behind the same root delay (390.8 ps from
+       scan_clk), which the limit, counted from the clk_core pin, does not
+       cover (specification, section 10); a second root mux behind the
+       alignment delay, a change to gfpm_clkgen, would remove that delay from
+       the shift path. A faster divider path would widen the 1.7 ps by which
+       the clk_core root can move.
      - ``clock_report.tcl`` on the routed database.
    * - I20
      - Root nets across the macro band. The tree builder's repair of the root

@@ -811,9 +811,14 @@ The divided trees start one flop later than the clk_core tree, which the 70 ps
 difference between the insertion limits allows for. Quarter-to-core transfers and
 the macro read paths must also meet hold at the FF corner under these limits.
 The macro clock pins are meant to sit at the early end of their clock's 80 ps
-window; in runs B16 and B17 the wclk pins of the band's upper row came out
-among the latest clk_core sinks (in B17 those of u_ram_1 and u_ram_3 are the
-two latest, at 351.3 and 351.5 ps at SS), which is open.
+window. In runs B16 and B17 the wclk pins of the band's upper row came out
+among the latest clk_core sinks (in B17 those of u_ram_1 and u_ram_3 were the
+two latest, at 351.3 and 351.5 ps at SS), behind a branch net of eleven loads
+whose far end they took. After the repair passes, each register file clock
+pin that lies within 5 ps of its tree's insertion limit at SS on the extracted
+layout has its buffer fed from a new buffer at that branch buffer, fed in turn
+from the branch buffer's input net (record C5); in run B18 this took the three
+wclk pins of u_ram_1, u_ram_2 and u_ram_3 to 333 to 336 ps.
 fakeregfile_128x64 needs 50 ps of hold on every input, and the early macro clock
 turns skew into hold margin, which keeps hold buffers out of the 12 um channels.
 

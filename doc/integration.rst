@@ -137,15 +137,16 @@ transfer on core edges S + 2m and the ODU port on core edges S + 4m. Each port
 budget is counted from the mean arrival of the port's clock at the block's
 registers.
 
-The insertion delays from the clk_core pin measured in run B17 (func mode,
+The insertion delays from the clk_core pin measured in run B18 (func mode,
 sign-off's parasitics) are given below. The specification sets 350 ps for
-clk_core and 420 ps for the divided clocks at SS, and clk_core is over by
-1.5 ps (specification, section 10).
+clk_core and 420 ps for the divided clocks at SS (specification, section 10).
+In shift mode the trees carry scan_clk; its insertion is given in the README
+and is not held to these limits.
 
 ===========  ===================  ===================
 Clock        SS, min to max (ps)  FF, min to max (ps)
 ===========  ===================  ===================
-clk_core     316.8 to 351.5       211.6 to 238.0
+clk_core     316.8 to 347.8       211.6 to 237.6
 clk_half     320.1 to 336.0       200.9 to 213.0
 clk_quarter  357.2 to 399.8       233.2 to 266.4
 ===========  ===================  ===================
@@ -363,7 +364,5 @@ rest on the typical model and are estimates:
   power at SS,
 * the static IR drop, which is judged at that power.
 
-The block is not signed off. Run B17 passed every sign-off check of the
-design and failed only the comparison with the recorded figures; the
-insertion of clk_core at SS (351.5 ps) is open. The README's table gives the
-current figures.
+Run B18 is signed off: the sign-off command passed every check and the
+project's own checks passed. The README's table gives its figures.

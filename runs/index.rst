@@ -9,10 +9,10 @@ mode per session by ``scripts/report_timing.tcl``. Area is the placed standard-
 cell area without taps. Overflow and DRC apply from global and detailed routing
 on. Run B4 gives its tree timing at SS (setup) and FF (hold) with placement
 parasitics, its global-route overflow and the violations after the first
-detailed-routing iteration, which did not converge. Runs B8, B9, B11, B13, B14 and B16 give sign-
+detailed-routing iteration, which did not converge. Runs B8, B9, B11, B13, B14, B16, B17 and B18 give sign-
 off's figures (extracted parasitics, each corner alone), and their DRC column
 is sign-off's deck. Run B15 was stopped in its repair after routing and gives
-only its routing. Trials T0 to T9, C2, C3, C4 and G1 and the grid estimates P1 and P2
+only its routing. Trials T0 to T9, C2, C3, C4, C5 and G1 and the grid estimates P1 and P2
 were made on copies of a database, not by ``make``, and G1 and B10 give their
 placement WNS after setup repair. Run B12 is ``make eco`` alone on the routed
 database of B11, on a side branch, and gives the repair stage's own figures. Run B6 was routed from the B4 tree database
@@ -54,9 +54,12 @@ B15   route   12           n/a          n/a           n/a        0         0    
 B16   final   12           -15.0        -284          +6.1 FF    0         0        11,642      b16_root_spine.rst
 W1    route   12           -26.4        -1,063        -5.4 SS    0         0        n/a         w1_resistance_aware_routing.rst
 B17   final   12           +9.6         0             +5.1 FF    0         0        11,601      w1_resistance_aware_routing.rst
+C5    pins    12           +9.6         0             +5.1 FF    n/a       0        n/a         c5_clock_pins.rst
+B18   final   12           +9.6         0             +5.1 FF    0         0        11,601      c5_clock_pins.rst
 ====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
-The picture ``routed_b17.png`` shows run B17, ``routed_b16.png`` run B16, ``routed_b13.png`` run B13 and ``routed_b11.png`` run B11,
+The picture ``routed_b18.png`` shows run B18 (B17's was the same placement
+but for one buffer and was replaced), ``routed_b16.png`` run B16, ``routed_b13.png`` run B13 and ``routed_b11.png`` run B11,
 the release run (all four have the placement of B11).
 ``routed_b8.png`` shows run B9 (its cells are those of B8), and
 ``placed_r6.png`` shows run R6, with cells coloured by unit and the register
