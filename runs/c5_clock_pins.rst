@@ -143,6 +143,13 @@ to u_rd_ctrl.rd_row) and 45.7 ps at FF (summary ``b18_skew_summary.rst``). In
 shift mode the clk_core tree reads 356.1 to 387.1 ps at SS and 234.1 to
 260.1 ps at FF from scan_clk; every tree's skew is within 80 ps in both modes.
 
+Reproduction. ``make ci`` on a fresh clone of commit b4bd7c7 with an empty
+HOME passed (6 passed, 0 failed); its ``1_2_yosys.v`` and ``3_place.odb`` are
+byte for byte those of B17's build, with the same content stamps. In a second
+fresh clone, given that placement, ``make route`` wrote ``4_cts.odb``,
+``5_2_route.odb`` and ``5_3_fillcell.odb`` byte for byte equal to B17's;
+``5_1_grt.odb`` differs in its bytes and was not read further.
+
 Sign-off
 ========
 

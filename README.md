@@ -40,6 +40,14 @@ the same build afterwards, with its own output folder, gave the same verdict,
 `SIGNOFF PASS gfpm: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults`.
 
+The stages that B18 took over are those that a clean checkout builds: `make
+ci` on a fresh clone of commit b4bd7c7 with an empty HOME passed (6 passed,
+0 failed), and its synthesized netlist and placed database are byte for byte
+those of B17's build; in a second fresh clone, given that placement, `make
+route` built a tree database, a routed database and a filled database that
+are byte for byte B17's (the global-route database differs in its bytes and
+was not read further).
+
 Against run B17, B18 closes clk_core's insertion at SS: the wclk pins of
 u_ram_1, u_ram_2 and u_ram_3, which took the far end of a loaded branch net of
 the channel 0 tap, are fed from one level higher after routing (351.5, 345.6
