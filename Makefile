@@ -104,13 +104,17 @@ timing: place
 # and the last line gives the totals.
 SIGNOFF_FAST = lock,design,bench,coverage,mutants
 
-.PHONY: ci model-test
+.PHONY: ci model-test saturation
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
+# Counters preset near the top by deposit, on the RTL only
+saturation:
+	NUM_CORES=$(NUM_CORES) tests/saturation/run_saturation.sh
+
 ci:
 	@rm -f $(BUILD_DIR)/ci_results; mkdir -p $(BUILD_DIR)
-	@for step in model-test ci-signoff place check ci-placed ci-early; do \
+	@for step in model-test saturation ci-signoff place check ci-placed ci-early; do \
 	    if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $(BUILD_DIR)/ci_results; \
 	    else echo "fail $$step" >> $(BUILD_DIR)/ci_results; fi; \
 	done
@@ -289,5 +293,6 @@ signoff: $(STAMPS)/final
 	tests/xreset/run_xreset.sh rtl || failed=1; \
 	tests/xreset/run_xreset.sh netlist $(RESULTS)/1_2_yosys.v || failed=1; \
 	tests/xreset/run_xreset.sh netlist $(SIGNOFF_OUT)/layout/final.v || failed=1; \
+	NUM_CORES=$(NUM_CORES) tests/saturation/run_saturation.sh || failed=1; \
 	test "$$(cat build/reports/signoff.rc)" = 0 || failed=1; \
 	exit $$failed
