@@ -964,7 +964,13 @@ out of its sinks.
 scripts/slvt_share.tcl gives the SLVT share of cells. scripts/scan_shift.py
 shifts a pattern through every chain of the netlist. tests/xreset runs a
 four-state reset simulation in Icarus, after which no control output may be
-unknown. scripts/check_floorplan.tcl checks the floorplan and scan targets, and
+unknown. tests/saturation holds a second testbench, with the one run
+``saturation``, that sets counters close to FFFFFFFF by a hierarchical deposit
+into the register block and checks them at the register port. Sign-off's
+benches may not reach inside the design, and its mutant check simulates a
+flattened netlist in which the deposit path does not exist, so this bench runs
+outside sign-off, on the RTL alone, in ``make ci`` and ``make signoff``.
+scripts/check_floorplan.tcl checks the floorplan and scan targets, and
 scripts/check_placed.tcl the placed macros and supply pins.
 
 A target that is not yet met is listed in signoff/pending with its figure.

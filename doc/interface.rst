@@ -485,8 +485,12 @@ cases of the register port are listed below.
    * - A counter at FFFFFFFF and an event
      - The counter stays at FFFFFFFF. A clear in the same cycle leaves that
        cycle's events, as in any other cycle.
-     - Not reached by the testbench, because 2^32 events take at least 2^30
-       clk_half cycles.
+     - ``saturation`` of the saturation testbench (each counter set a few
+       counts below FFFFFFFF by a deposit, then events one to four a clk_half
+       cycle, and a clear taken with the events once at FFFFFFFF and once at
+       a low count, which must end on the same count). The ports alone cannot
+       reach FFFFFFFF, because 2^32 events take at least 2^30 clk_half
+       cycles.
    * - A client discard and a packet discard in one core cycle
      - Both are counted. CNT_DISCARD takes up to four events in one clk_half
        cycle.

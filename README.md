@@ -98,6 +98,7 @@ and 5% OCV), except where another run is named.
 | Bench on the synthesized and final netlists (sign-off gatesim) | pass | 24 of 24 | B18 |
 | Scan shift through every chain, final netlist | pass | 16 chains, 13,419 flops | B18 |
 | No control output unknown after reset (Icarus) | pass | RTL, synthesized and final netlists pass | B18 |
+| Counters stop at FFFFFFFF, clear at the top (own bench, RTL only) | pass | all 49 counters preset by deposit, one to four events a clk_half cycle, clears taken with events | `make saturation`, after B18 |
 
 Timing into and out of the register files, their power, the block's power and
 the IR drop rest on the register file's typical-only Liberty view (read at
@@ -156,8 +157,11 @@ these are weaknesses of the design and its checks, listed for hand-off):
 - The Liberty views carry arcs only for the clk_core interfaces, since OpenSTA
   writes arcs only for clocks whose source is a block port; the clk_half and
   clk_quarter interfaces need the netlist, SPEF and SDC for timing.
-- The bench does not test counter saturation or scan mode, and the 16-channel
-  build is exercised only by synthesis.
+- The bench does not test scan mode, and the 16-channel build is exercised
+  only by synthesis. Counter saturation is tested on the RTL alone, by a
+  second bench that presets the counters by deposit and runs outside
+  sign-off (specification, section 13). Sign-off's mutant check therefore
+  does not count it, and no netlist run covers the counters at FFFFFFFF.
 
 ## Building
 
@@ -168,13 +172,14 @@ result and may be a link to a cache folder.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run signoff/gfpm.toml --only lock,design,bench,coverage,mutants`, the flow to detailed placement, the floorplan and placed-database checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, the counter saturation bench, `signoff run signoff/gfpm.toml --only lock,design,bench,coverage,mutants`, the flow to detailed placement, the floorplan and placed-database checks, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages, each redone only when the content of its inputs changes |
 | `make check`, `make timing` | floorplan and scan targets, and placed timing per mode |
 | `make cts`, `make grt`, `make route`, `make eco`, `make pins`, `make alone`, `make final` | clock tree, resistance-aware global routing with slew and setup repair, detailed routing, repair after routing (passes judged at SS, TT and FF), register file clock pins near their limit fed from higher in their tree, hold repair at FF read alone, GDS |
 | `make views` | hand-off views in `build/flow/views/base`: GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, stand-alone SDC of both modes checked against the sources, the cross-ratio skew report at SS and FF with its summary, and a manifest |
-| `make signoff` | every stage from synthesis to GDS and views, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) and the project's own checks (clock insertion, skew and cross-ratio pairs per mode and corner, SLVT share, scan shift through every chain, four-state reset) |
+| `make signoff` | every stage from synthesis to GDS and views, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) and the project's own checks (clock insertion, skew and cross-ratio pairs per mode and corner, SLVT share, scan shift through every chain, four-state reset, counter saturation) |
 | `make model-test` | the reference model's unit tests |
+| `make saturation` | the counter saturation bench on the RTL in Verilator (`tests/saturation/`) |
 
 ## Repository
 
@@ -183,7 +188,7 @@ result and may be a link to a cache folder.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level testbench, the register file's behavioural model, and models of the few kit cells that the RTL instantiates (for simulators other than sign-off's) |
 | `model/` | Python reference model, its tests and the generator of `tests/cases/` |
-| `tests/` | reference vectors (`cases/`) and the four-state reset test (`xreset/`) |
+| `tests/` | reference vectors (`cases/`), the four-state reset test (`xreset/`) and the counter saturation bench (`saturation/`) |
 | `constraints/` | SDC for the flow and for the func and shift modes |
 | `flow/` | ORFS configuration and hook scripts |
 | `scripts/` | the project's own checks and reports |
