@@ -46,11 +46,10 @@ file mkdir $report_dir
 
 # Insertion is counted from the clock's own pin. The requirements set the
 # insertion limits from the clk_core pin, which carries no clock in shift
-# mode: there every tree carries scan_clk from the scan_clk pin, its insertion
-# is reported and not held to these limits, and each tree keeps the skew
-# limit within the tree, which the hold of its chains rests on. The shift
-# clock's insertion enters only the scan ports' budgets, which sign-off's
-# shift-mode slack checks (specification, Clock trees).
+# mode: there every tree carries scan_clk from the scan_clk pin, and its
+# insertion is reported and not held to these limits. It enters only the scan
+# ports' budgets, which sign-off's shift-mode slack checks (specification,
+# Clock trees). The skew limit holds in both modes.
 array set insertion_limit {
   clk_core    350
   clk_half    420
@@ -361,8 +360,8 @@ foreach {tree pattern} $tree_roots {
   puts "clock_report: $stamp $line"
 }
 
-# In shift mode the trees share scan_clk, but no chain joins two trees, so
-# the spread over all trees is shown and not held to the skew limit.
+# In shift mode every tree carries scan_clk, so the skew limit also holds
+# over all sinks together.
 if {$mode eq "shift"} {
   set arrivals {}
   foreach name [array names sink_arrival] {
@@ -370,8 +369,15 @@ if {$mode eq "shift"} {
   }
   set arrivals [lsort -real $arrivals]
   set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
-  puts $summary [format "%-12s %-9s %6d %10.1f %10.1f %8.1f %10s %8s %s" all_trees scan_clk \
-      [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $spread - - "not held"]
+  set result pass
+  if {$spread > $skew_limit} {
+    set result "FAIL skew"
+    incr misses
+  }
+  set line [format "%-12s %-9s %6d %10.1f %10.1f %8.1f %10s %8d %s" all_trees scan_clk \
+      [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $spread - $skew_limit $result]
+  puts $summary $line
+  puts "clock_report: $stamp $line"
 }
 
 # Earliest and latest sinks of each tree
