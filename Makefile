@@ -148,6 +148,8 @@ ECO_INPUTS   = $(SETTINGS) flow/backend.mk flow/eco_passes.mk flow/eco.tcl flow/
                constraints/gfpm_scan_ports.sdc constraints/gfpm_shift_ports.sdc
 PINS_INPUTS  = $(SETTINGS) flow/backend.mk flow/clock_pins.tcl flow/eco_common.tcl flow/eco_route.tcl flow/route.tcl \
                constraints/gfpm_func.sdc constraints/gfpm_core.sdc constraints/gfpm_scan_ports.sdc constraints/gfpm_shift_ports.sdc
+SCANCLK_INPUTS = $(SETTINGS) flow/backend.mk flow/scan_clock.tcl flow/eco_common.tcl flow/eco_route.tcl flow/route.tcl \
+               constraints/gfpm_shift.sdc constraints/gfpm_scan.sdc constraints/gfpm_shift_ports.sdc
 ALONE_INPUTS = $(SETTINGS) flow/backend.mk flow/eco_alone.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_judge.tcl flow/route.tcl \
                constraints/gfpm_eco.sdc constraints/gfpm_scan_ports.sdc constraints/gfpm_shift_ports.sdc
 FINAL_INPUTS = $(SETTINGS) flow/backend.mk flow/final.tcl
@@ -159,7 +161,7 @@ PLACED_STAMP = $(if $(filter given,$(PLACED)),,$(STAMPS)/place)
 # reports the same figures from extracted parasitics.
 BACKEND_FLAGS = SKIP_REPORT_METRICS=1
 
-.PHONY: cts grt route eco pins alone final views signoff
+.PHONY: cts grt route eco pins scanclk alone final views signoff
 
 cts: $(STAMPS)/cts
 $(STAMPS)/cts: $(PLACED_STAMP) FORCE
@@ -235,28 +237,45 @@ eco-pins:
 	@$(ORFS) $(BACKEND_FLAGS) $(PINS_TARGET) RUN_LOG_NAME_STEM=5_5_clock_pins_SS ECO_CORNER=SS \
 	    ODB_IN=$(abspath $(RESULTS))/5_4_eco.odb ODB_OUT=$(abspath $(RESULTS))/5_5_clock_pins_SS.odb
 
-# Hold at FF read alone, as the judge and sign-off read it (flow/eco_alone.tcl),
-# on the clock pin stage's result, then judged at SS, TT and FF. The result is
-# the routed database of the final stage.
+# Scan clock delayed ahead of the divided trees' muxes, so that its sinks in
+# shift mode share one window at SS (flow/scan_clock.tcl).
+SCANCLK_TARGET = run RUN_SCRIPT=$(CURDIR)/flow/scan_clock.tcl SCAN_CLOCK_SDC=constraints/gfpm_shift.sdc
+
+scanclk: $(STAMPS)/scanclk
+$(STAMPS)/scanclk: $(STAMPS)/pins FORCE
+	$(call run_command_stage,scanclk,$(SCANCLK_INPUTS),$(STAMPS)/pins,$(MAKE) --no-print-directory eco-scanclk)
+
+.PHONY: eco-scanclk
+eco-scanclk:
+	@$(ORFS) $(BACKEND_FLAGS) $(SCANCLK_TARGET) RUN_LOG_NAME_STEM=5_6_scan_clock_SS ECO_CORNER=SS \
+	    ODB_IN=$(abspath $(RESULTS))/5_5_clock_pins_SS.odb ODB_OUT=$(abspath $(RESULTS))/5_6_scan_clock_SS.odb
+
+# Hold at SS and then at FF, each corner read alone as the judge and sign-off
+# read it (flow/eco_alone.tcl), on the scan clock stage's result, then judged
+# at SS, TT and FF. The result is the routed database of the final stage.
 ALONE_TARGET = run RUN_SCRIPT=$(CURDIR)/flow/eco_alone.tcl ECO_SDC=constraints/gfpm_eco.sdc
 
 alone: $(STAMPS)/alone
-$(STAMPS)/alone: $(STAMPS)/pins FORCE
-	$(call run_command_stage,alone,$(ALONE_INPUTS),$(STAMPS)/pins,$(MAKE) --no-print-directory eco-alone)
+$(STAMPS)/alone: $(STAMPS)/scanclk FORCE
+	$(call run_command_stage,alone,$(ALONE_INPUTS),$(STAMPS)/scanclk,$(MAKE) --no-print-directory eco-alone)
 
 .PHONY: eco-alone
 eco-alone:
-	@input=$(abspath $(RESULTS))/5_5_clock_pins_SS.odb; output=$(abspath $(RESULTS))/5_6_alone_FF.odb; \
-	$(ORFS) $(BACKEND_FLAGS) $(ALONE_TARGET) RUN_LOG_NAME_STEM=5_6_alone_FF \
-	    ECO_CORNER=FF ODB_IN=$$input ODB_OUT=$$output || exit 1; \
+	@input=$(abspath $(RESULTS))/5_6_scan_clock_SS.odb; step=7; \
+	for corner in SS FF; do \
+	    output=$(abspath $(RESULTS))/5_$${step}_alone_$$corner.odb; \
+	    $(ORFS) $(BACKEND_FLAGS) $(ALONE_TARGET) RUN_LOG_NAME_STEM=5_$${step}_alone_$$corner \
+	        ECO_CORNER=$$corner ODB_IN=$$input ODB_OUT=$$output || exit 1; \
+	    input=$$output; step=$$((step + 1)); \
+	done; \
 	for corner in SS TT FF; do \
-	    $(ORFS) $(BACKEND_FLAGS) $(ECO_JUDGE) RUN_LOG_NAME_STEM=5_6_judge_$$corner \
-	        ECO_CORNER=$$corner ODB_IN=$$output SPEF_IN=$${output%.odb}.after.spef > /dev/null & \
+	    $(ORFS) $(BACKEND_FLAGS) $(ECO_JUDGE) RUN_LOG_NAME_STEM=5_9_judge_$$corner \
+	        ECO_CORNER=$$corner ODB_IN=$$input SPEF_IN=$${input%.odb}.after.spef > /dev/null & \
 	done; \
 	wait; \
-	grep -h '^JUDGE' $(ECO_LOGS)/5_6_judge_*.log | tee $(ECO_LOGS)/5_6_judge.txt; \
-	test $$(grep -c '^JUDGE' $(ECO_LOGS)/5_6_judge.txt) -eq 3 || exit 1; \
-	cp $$output $(abspath $(RESULTS))/5_route.odb
+	grep -h '^JUDGE' $(ECO_LOGS)/5_9_judge_*.log | tee $(ECO_LOGS)/5_9_judge.txt; \
+	test $$(grep -c '^JUDGE' $(ECO_LOGS)/5_9_judge.txt) -eq 3 || exit 1; \
+	cp $$input $(abspath $(RESULTS))/5_route.odb
 
 final: $(STAMPS)/final
 $(STAMPS)/final: $(STAMPS)/alone FORCE

@@ -10,9 +10,11 @@ through it, and only faults that could be shown with a failing case were kept.
 Rows R1 to R15 are the findings of that review and rows S1 to S6 further cases
 found by a second reading of the plan. Rows A1 to A5 are the changes that the
 fixes made to the plan, each entered with the case worked through the changed
-design. Rows I1 to I15 are changes settled during implementation, and rows I16
-and I17 give the surviving mutants that change no output. The specification and
-the interface specification state the design after all of them.
+design. Rows I1 to I15 and I18 to I21 are changes settled during
+implementation. Rows I16 and I17 give the surviving mutants of sign-off's draw,
+which change no output, and row I22 one from another draw that no run within
+the interface specification can reach. The specification and the interface
+specification state the design after all of them.
 
 A testbench run that covers a row is named by its ``+test=`` name, with what it
 does for that row in parentheses. Other checks are named by their script or by
@@ -544,13 +546,10 @@ that led to it.
        were two wclk pins behind a loaded branch net of the channel 0 tap;
        after routing, register file clock pins within 5 ps of their limit are
        fed from one level higher in their tree (record C5), and the latest
-       clk_core sink is a register at 347.8 ps. In shift mode the clk_core
-       tree carries scan_clk behind the same root delay (390.8 ps from
-       scan_clk), which the limit, counted from the clk_core pin, does not
-       cover (specification, section 10); a second root mux behind the
-       alignment delay, a change to gfpm_clkgen, would remove that delay from
-       the shift path. A faster divider path would widen the 1.7 ps by which
-       the clk_core root can move.
+       clk_core sink is a register at 347.8 ps. In shift mode the limit,
+       counted from the clk_core pin, does not apply, and the spread of
+       scan_clk over the three trees is row I21. A faster divider path would
+       widen the 1.7 ps by which the clk_core root can move.
      - ``clock_report.tcl`` on the routed database.
    * - I20
      - Root nets across the macro band. The tree builder's repair of the root
@@ -563,3 +562,44 @@ that led to it.
        above each band, west and east tap (specification, section 10). Every
        tap input then lay within 10 ps of the tree stage's figure (run B14).
      - Per-tap arrivals on the tree-stage and routed databases (record C4).
+   * - I21
+     - Scan clock across the trees. In shift mode scan_clk enters the clk_core
+       tree ahead of the four buffers that delay its root to the divided
+       clocks, and the divided trees at their muxes behind no divider path, so
+       its sinks spread from 237.4 to 387.1 ps at SS (149.7 ps) and from 153.5
+       to 260.1 ps at FF (106.6 ps) in run B18, and 3,895 register pairs
+       across trees were more than 80 ps apart at SS.
+     - serious
+     - Two ways were weighed: a second root mux for the clk_core tree behind
+       its delay buffers (a change to gfpm_clkgen, a full run from synthesis,
+       and two more gates on the func clk_core path, 2.2 ps under its limit),
+       and a chain of clock buffers on scan_clk ahead of each divided tree's
+       mux. The chains were chosen (record C6). They are sized after routing
+       on the extracted layout at SS and leave every func clock and slack
+       within 0.5 ps on the same database. Cases worked through the new root
+       on trial C6: the three trees' windows at SS and FF (42.7 and 35.3 ps
+       over all sinks, no cross-tree pair over 80 ps); func mode, where each
+       chain is held at 0 and each mux's scan input gate at 1; hold across
+       trees in shift mode, where the scan and functional inputs into the
+       later trees lost their margin (-8.0 ps at SS from scan_in[10], -7.6 ps
+       at FF from pkt_channel[0]) and the hold step now repairs SS before FF
+       (worst +31.1 ps at SS and +3.7 ps at FF after it); the register files
+       and divider flops, unchanged; slew in the chains, 9.2 ps at most at
+       SS. The repair passes still run before the chains, so that the func
+       database is the one that they give. scan_clk now reaches the three
+       muxes up to 0.14 ns apart at SS, so scan_mode may change only after
+       scan_clk has been low for 0.2 ns (integration notes, section 8). A
+       runt pulse on scan_clk could pass one chain and not another, which was
+       not simulated.
+     - ``clock_report.tcl`` in shift mode, over all scan_clk sinks, at SS
+       and FF.
+   * - I22
+     - Surviving mutant, found in a draw other than sign-off's: write_accept
+       inverted on the capture of axi_wstrb in gfpm_regs, which feeds the
+       counter clear.
+     - none
+     - No test found within the interface specification. axi_awready rises
+       only after the master has presented both valids and the strobe that
+       it must hold, so the register already holds the right strobe at the
+       accepting edge.
+     - Listed, not covered.

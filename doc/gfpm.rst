@@ -796,16 +796,21 @@ mean arrival of the divided trees.
 
 The insertion limits are counted from the clk_core pin and so hold in func
 mode. In shift mode the three trees carry scan_clk from the scan_clk pin
-through their root muxes, and the clk_core tree's path then includes the scan_clk
+through their root muxes. The clk_core tree's path then includes the scan_clk
 root buffer and the four buffers that delay the clk_core root to the divided
-trees' mean in func mode (62.5 ps at SS in run B17); its insertion from
-scan_clk was 356.1 to 390.8 ps at SS in run B17. At the 10 ns shift period that
-insertion enters only the scan ports' budgets, which the shift-mode constraints
-time and sign-off checks, so the clock report gives it without holding it to
-the limits. The skew limit within each tree holds in both modes, since the hold
-of each chain rests on it. A second root mux for the clk_core tree behind the
-alignment delay would take the shift-mode insertion to about the func figure
-(review row I19).
+trees' mean in func mode (62.5 ps at SS), while the divided trees lose the
+divider path, so in run B18 the scan_clk sinks spread from 237.4 ps (clk_half)
+to 387.1 ps (clk_core) at SS. After routing, a chain of clock buffers is
+therefore placed on scan_clk ahead of the scan input of each divided tree's
+mux, sized on the extracted layout at SS to bring the middle of that tree's
+window to the middle of the clk_core tree's (record C6). Func clocks do not
+pass the chains. The skew limit holds over all scan_clk sinks in shift mode,
+and within each tree in both modes. The timer checks both the functional and
+the scan input of each flop whatever scan_en holds, so the shift-mode timing
+also covers a capture cycle taken with scan_mode high. The shift-mode insertion from scan_clk
+enters only the scan ports' budgets at the 10 ns shift period, which the
+shift-mode constraints time and sign-off checks, so the clock report gives it
+without holding it to the insertion limits.
 
 The divided trees start one flop later than the clk_core tree, which the 70 ps
 difference between the insertion limits allows for. Quarter-to-core transfers and

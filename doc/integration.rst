@@ -347,7 +347,10 @@ The top must supply each instance with the following:
   section 3. A phase-moving strobe needs rst_half_n and rst_quarter_n asserted in
   every instance that receives it.
 * scan_clk, scan_mode, scan_en and scan_in[15:0], with scan_clk held low in func
-  mode and clk_core stopped in shift mode.
+  mode and clk_core stopped in shift mode. scan_clk reaches the three root
+  muxes up to 0.14 ns apart at SS, through the delay chains ahead of the
+  divided trees (specification, section 10), so scan_mode may change only
+  after scan_clk has been low for at least 0.2 ns.
 * VDD and VSS at the feed points of section 6.
 
 9 Estimates and open items

@@ -37,25 +37,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set limits {clk_core 350 clk_half 420 clk_quarter 420}
 set margin 5.0
 
-# Late rising arrival at a pin, less its clock's rising edge time, as the
-# clock report reads it, and the clock; a pin with other than one clock, or
-# reached by a falling edge, stops the step.
-proc pin_arrival {pin} {
-  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  if {[llength $clocks] != 1} {
-    error "clock_pins: [get_full_name $pin] carries the clocks {$clocks}, not one"
-  }
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) ([\^v]) } [$path tag] -> clock edge]} {
-    error "clock_pins: cannot read the clock edge that reaches [get_full_name $pin]"
-  }
-  if {$clock ne [lindex $clocks 0] || $edge ne "^"} {
-    error "clock_pins: [get_full_name $pin] is reached by edge $edge of $clock"
-  }
-  set edge_time [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
-  return [list $clock [expr {[sta::time_sta_ui [$path arrival]] - $edge_time}]]
-}
-
 # Every clock pin of the register files, with its clock and arrival in ps
 proc macro_clock_pins {} {
   set found {}

@@ -13,6 +13,13 @@
 # This step reads one corner alone, as the judge does, repairs the hold that
 # is short there by up to a small margin, and routes the changed nets again.
 # A database with no hold miss at that corner passes unchanged.
+#
+# It runs at SS before FF. The scan clock stage (flow/scan_clock.tcl) moves
+# the divided trees' sinks up to 135 ps later in shift mode, while the scan
+# ports keep their reference at the register nearest the mean scan_clk
+# arrival, and the repair passes judge SS by setup only. On run B18's
+# database the first flop of chain 10 then missed hold from scan_in[10] at
+# SS by 8.0 ps.
 
 set corner  $::env(ECO_CORNER)
 set stem    [file rootname $::env(ODB_OUT)]

@@ -21,6 +21,25 @@ proc read_corner_libraries {corners} {
   }
 }
 
+# Late rising arrival at a pin, less its clock's rising edge time, as the
+# clock report reads it, and the clock; a pin with other than one clock, or
+# reached by a falling edge, stops the step.
+proc pin_arrival {pin} {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[llength $clocks] != 1} {
+    error "eco_common: [get_full_name $pin] carries the clocks {$clocks}, not one"
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) ([\^v]) } [$path tag] -> clock edge]} {
+    error "eco_common: cannot read the clock edge that reaches [get_full_name $pin]"
+  }
+  if {$clock ne [lindex $clocks 0] || $edge ne "^"} {
+    error "eco_common: [get_full_name $pin] is reached by edge $edge of $clock"
+  }
+  set edge_time [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+  return [list $clock [expr {[sta::time_sta_ui [$path arrival]] - $edge_time}]]
+}
+
 # Extraction rewrites the wires of the database it runs on (200,000 wire
 # entries became 38,000 on a test), and detailed routing then met about a
 # million violations. It runs on the written database in a session of its own.

@@ -12,8 +12,8 @@ parasitics, its global-route overflow and the violations after the first
 detailed-routing iteration, which did not converge. Runs B8, B9, B11, B13, B14, B16, B17 and B18 give sign-
 off's figures (extracted parasitics, each corner alone), and their DRC column
 is sign-off's deck. Run B15 was stopped in its repair after routing and gives
-only its routing. Trials T0 to T9, C2, C3, C4, C5 and G1 and the grid estimates P1 and P2
-were made on copies of a database, not by ``make``, and G1 and B10 give their
+only its routing. Trials T0 to T9, C2, C3, C4, C5, C6 and G1 and the grid estimates P1 and P2
+were made on copies of a database, not by ``make`` (C6 on 4 threads), and G1 and B10 give their
 placement WNS after setup repair. Run B12 is ``make eco`` alone on the routed
 database of B11, on a side branch, and gives the repair stage's own figures. Run B6 was routed from the B4 tree database
 by a trial script rather than ``make``, and its DRC figure is the count left at
@@ -56,6 +56,7 @@ W1    route   12           -26.4        -1,063        -5.4 SS    0         0    
 B17   final   12           +9.6         0             +5.1 FF    0         0        11,601      w1_resistance_aware_routing.rst
 C5    pins    12           +9.6         0             +5.1 FF    n/a       0        n/a         c5_clock_pins.rst
 B18   final   12           +9.6         0             +5.1 FF    0         0        11,601      c5_clock_pins.rst
+C6    final   12           +9.6         0             +3.7 FF    0         0        11,605      c6_scan_clock.rst
 ====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
 The picture ``routed_b18.png`` shows run B18 (B17's was the same placement

@@ -107,9 +107,8 @@ if {[llength $missing] > 0} {
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
-# so scan_en is left free in shift mode. It drives only SE pins, so no clock
-# arrival moves, and the scan inputs stay timed.
+# scan_en is left free in shift mode, as in the flow's constraints. It drives
+# only the flops' SE pins, so no clock arrival moves.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }

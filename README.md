@@ -142,12 +142,12 @@ What is closed:
 What is open (no sign-off item is pending, and `signoff/pending` is gone;
 these are weaknesses of the design and its checks, listed for hand-off):
 
-- In shift mode the clk_core tree carries scan_clk behind the four buffers
-  that delay its root to the divided trees in func mode, and its insertion
-  from scan_clk is 356.1 to 387.1 ps at SS. The clock report gives it without
-  a limit (specification, section 10). A second root mux for the clk_core
-  tree behind that delay, a change to gfpm_clkgen, would take it to about the
-  func figure (review row I19).
+- In shift mode scan_clk reached the three trees 149.7 ps apart at SS in
+  run B18, which the clock report now fails over all scan_clk sinks. A new
+  stage after routing puts delay chains on scan_clk ahead of the divided
+  trees' muxes (record C6, review row I21); on B18's database it gave 42.7 ps
+  at SS and 35.3 ps at FF with `SIGNOFF PASS`, but no release run has been
+  made with it yet.
 - clk_core's insertion at SS is 2.2 ps under its limit and the worst
   cross-ratio pair 1.7 ps under its own, so the clk_core root has almost no
   room to move; a faster divider path would give it some (review row I19).
@@ -175,7 +175,7 @@ result and may be a link to a cache folder.
 | `make ci` | the test command: model tests, the counter saturation bench, `signoff run signoff/gfpm.toml --only lock,design,bench,coverage,mutants`, the flow to detailed placement, the floorplan and placed-database checks, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages, each redone only when the content of its inputs changes |
 | `make check`, `make timing` | floorplan and scan targets, and placed timing per mode |
-| `make cts`, `make grt`, `make route`, `make eco`, `make pins`, `make alone`, `make final` | clock tree, resistance-aware global routing with slew and setup repair, detailed routing, repair after routing (passes judged at SS, TT and FF), register file clock pins near their limit fed from higher in their tree, hold repair at FF read alone, GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make pins`, `make scanclk`, `make alone`, `make final` | clock tree, resistance-aware global routing with slew and setup repair, detailed routing, repair after routing (passes judged at SS, TT and FF), register file clock pins near their limit fed from higher in their tree, scan clock delay chains ahead of the divided trees, hold repair at SS and then FF each read alone, GDS |
 | `make views` | hand-off views in `build/flow/views/base`: GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, stand-alone SDC of both modes checked against the sources, the cross-ratio skew report at SS and FF with its summary, and a manifest |
 | `make signoff` | every stage from synthesis to GDS and views, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) and the project's own checks (clock insertion, skew and cross-ratio pairs per mode and corner, SLVT share, scan shift through every chain, four-state reset, counter saturation) |
 | `make model-test` | the reference model's unit tests |
