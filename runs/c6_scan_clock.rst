@@ -83,7 +83,11 @@ The SS miss was scan_in[10] to the first flop of chain 10
 (u_pkt_intake.store[129]), the FF miss pkt_channel[0] to
 u_pkt_intake.store[410], both into the clk_half tree. Sign-off gave
 ``SIGNOFF PASS gfpm: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults``, and every own check passed. Figures against run B18 are
+levels, faults``, and the own checks that read the layout passed: the clock
+report in both modes at SS and FF, the SLVT share (7.89%), the scan shift
+through 16 chains of 13,419 flops, and the four-state reset on the final
+netlist. The four-state reset on the RTL and the synthesized netlist, which
+the trial did not change, was not run again. Figures against run B18 are
 listed below (SS unless named).
 
 =========================================  ====================  ====================
