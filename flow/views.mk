@@ -11,6 +11,9 @@ VIEWS         ?= $(BUILD_DIR)/views/$(FLOW_VARIANT)
 VIEWS_THREADS ?= $(if $(filter 1 2 3,$(NUM_CORES)),$(NUM_CORES),4)
 VIEWS_JOBS    ?= $(shell jobs=$$(( $(NUM_CORES) / $(VIEWS_THREADS) )); echo $$(( jobs > 0 ? jobs : 1 )))
 
+# RUN_NAME names the run in the manifest, as the run records name it.
+RUN_NAME ?=
+
 VIEWS_WORK  = $(VIEWS)/work
 VIEWS_STEPS = $(VIEWS_WORK)/steps
 VIEWS_RUN   = FLOW_HOME=$(FLOW_HOME) ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(VIEWS)/gfpm.spef \
@@ -119,4 +122,4 @@ $(VIEWS)/MANIFEST.txt: $(VIEWS_STEPS)/copy.done $(VIEWS)/reports/lef_check.txt \
                        $(VIEWS_MODES:%=$(VIEWS)/reports/sdc_compare_%.txt) $(VIEWS)/reports/liberty_arcs.txt \
                        $(VIEWS)/reports/skew_summary.rst
 	python3 scripts/views_manifest.py --views $(VIEWS) --results $(RESULTS) --variant $(FLOW_VARIANT) \
-	    --stamp $(STAMPS)/final --required $(VIEWS_FILES)
+	    --stamp $(STAMPS)/final --run "$(RUN_NAME)" --required $(VIEWS_FILES)

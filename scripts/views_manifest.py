@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--results", required=True)
     parser.add_argument("--variant", required=True)
     parser.add_argument("--stamp", required=True, help="stamp file of the final stage")
+    parser.add_argument("--run", default="", help="name of the run, as the run records give it")
     parser.add_argument("--required", nargs="+", required=True, help="files relative to --views")
     options = parser.parse_args()
 
@@ -91,7 +92,7 @@ def main():
         f"Written by scripts/views_manifest.py on {time.strftime('%Y-%m-%d %H:%M:%S %Z')}",
         "",
         f"Commit      {commit}",
-        f"Run         make views, variant {options.variant}, from the final stage",
+        f"Run         {options.run or 'not named'}; make views, variant {options.variant}, from the final stage",
         f"Results     {options.results}",
         f"Stage stamp {stamp}",
         f"Database    6_final.odb, {os.path.getsize(database)} bytes, sha256 {sha256(database)}, "
