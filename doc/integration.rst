@@ -137,8 +137,8 @@ transfer on core edges S + 2m and the ODU port on core edges S + 4m. Each port
 budget is counted from the mean arrival of the port's clock at the block's
 registers.
 
-The insertion delays from the clk_core pin measured in run B18 (func mode,
-sign-off's parasitics) are given below. The specification sets 350 ps for
+The insertion delays from the clk_core pin measured in run B20, release 1.1
+(func mode, sign-off's parasitics), are given below. The specification sets 350 ps for
 clk_core and 420 ps for the divided clocks at SS (specification, section 10).
 In shift mode the trees carry scan_clk; its insertion is given in the README
 and is not held to these limits.
@@ -367,5 +367,8 @@ rest on the typical model and are estimates:
   power at SS,
 * the static IR drop, which is judged at that power.
 
-Run B18 is signed off: the sign-off command passed every check and the
-project's own checks passed. The README's table gives its figures.
+Release 1.1 (run B20, one clean build at one commit) is signed off: the
+sign-off command passed every check and the project's own checks passed. The
+README's table gives its figures. The delay chains on scan_clk ahead of the
+divided trees (specification, section 10) and the rule on scan_mode in
+section 8 come after release 1.1 and are in no release yet.

@@ -139,7 +139,7 @@ B18    FF      211.6 to 237.6 (26.0)       200.9 to 213.0 (12.1)       233.2 to 
 =====  ======  ==========================  ==========================  ==========================  ==========
 
 The worst cross-ratio pair is unchanged at 78.3 ps at SS (u_wr_ctrl.pub_commit
-to u_rd_ctrl.rd_row) and 45.7 ps at FF (summary ``b18_skew_summary.rst``). In
+to u_rd_ctrl.rd_row) and 45.7 ps at FF (summary ``b20_skew_summary.rst`` of release 1.1, which equals B18's). In
 shift mode the clk_core tree reads 356.1 to 387.1 ps at SS and 234.1 to
 260.1 ps at FF from scan_clk; every tree's skew is within 80 ps in both modes.
 

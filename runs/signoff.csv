@@ -1,7 +1,7 @@
 name,figure,value
 gfpm,bench_carried_gbps,53.605
 gfpm,bench_cycles,29477
-gfpm,cell_area_um2,11600.9
+gfpm,cell_area_um2,11601.1
 gfpm,core_area_um2,25485.6
 gfpm,die_area_um2,26880
 gfpm,excepted_endpoints,1048
@@ -10,8 +10,8 @@ gfpm,hold_slack_ns,0.005115
 gfpm,max_delays_ns,16.587
 gfpm,multicycles,5
 gfpm,period_ns,0.94118
-gfpm,power_mw,88.9015
-gfpm,setup_slack_ns,0.009595
+gfpm,power_mw,88.9062
+gfpm,setup_slack_ns,0.009598
 gfpm,synth_cells,73486
 gfpm,timed_endpoints,56910
-gfpm,wire_length_um,628822
+gfpm,wire_length_um,628846

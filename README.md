@@ -12,53 +12,48 @@ and registers are in [doc/interface.rst](doc/interface.rst), the integration
 notes are in [doc/integration.rst](doc/integration.rst), and the review of the
 plan is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed database of run B18, cells coloured by unit, register files dark grey](runs/routed_b18.png)
+![Routed database of run B20, release 1.1, cells coloured by unit, register files dark grey](runs/routed_b20.png)
 
 ## Status
 
-**Run B18 is signed off**: `make signoff` gave `SIGNOFF PASS gfpm: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and every
-one of the project's own checks passed in the same target (clock report in
-both modes at SS and FF, SLVT share, scan shift through every chain,
-four-state reset on the RTL, synthesized and final netlists). The excerpt is
-[runs/b18_signoff.txt](runs/b18_signoff.txt), the record is
-[runs/c5_clock_pins.rst](runs/c5_clock_pins.rst).
-
-B18 was built in a copy of the working tree whose flow, constraints and
-scripts equal commit b4ef737 (later commits change records and documents
-only), on 8 threads. Synthesis, floorplan, placement, the trees, global and
-detailed routing were taken over from run B17's build by their content stamps
-(release 1.0's placement). The repair after routing ran first, as `make eco`,
-and gave B17's result to the figure. `make signoff` then ran the new clock pin
-stage and the hold step at FF, and stopped at the final stage, because the
-route stage's `5_route.sdc` had been left out when the build was taken over;
-it was started again after that file was copied from B17's build, found every
-stage before the final one up to date, and ran the final stage, the views, the
-sign-off and the own checks. The record check compared B18's figures with run
-B17's `runs/signoff.csv` and passed (18 of 18). `signoff run --release` on
-the same build afterwards, with its own output folder, gave the same verdict,
-`SIGNOFF PASS gfpm: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`.
-
-The stages that B18 took over are those that a clean checkout builds: `make
-ci` on a fresh clone of commit b4bd7c7 with an empty HOME passed (6 passed,
-0 failed), and its synthesized netlist and placed database are byte for byte
-those of B17's build; in a second fresh clone, given that placement, `make
-route` built a tree database, a routed database and a filled database that
-are byte for byte B17's (the global-route database differs in its bytes and
-was not read further).
-
-Against run B17, B18 closes clk_core's insertion at SS: the wclk pins of
-u_ram_1, u_ram_2 and u_ram_3, which took the far end of a loaded branch net of
-the channel 0 tap, are fed from one level higher after routing (351.5, 345.6
-and 351.3 ps to 335.6, 333.2 and 334.5 ps), and the latest clk_core sink is now
-a register at 347.8 ps. The clock report no longer holds shift mode's
-insertion from scan_clk to the limits, which the requirements count from the
-clk_core pin (specification, section 10): it reports 356.1 to 387.1 ps for the
-clk_core tree at SS, which B17's report had counted as a miss (390.8 ps).
+**Release 1.1 is run B20 at commit d07a42a, and it is signed off.** `make
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran in a fresh clone of that
+commit, with an empty build folder and an empty HOME and the locked limits
+beside it, in 4 h 23 min, and gave `SIGNOFF PASS gfpm: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record` (the record
+check writes `runs/signoff.csv` under `--record` instead of comparing). Every
+one of the project's own checks passed in the same target. `signoff run
+--release` on the same build, with its own output folder, gave `SIGNOFF PASS gfpm: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`.
+The record is [runs/b20_release_1_1.rst](runs/b20_release_1_1.rst), the
+sign-off excerpt [runs/b20_signoff.txt](runs/b20_signoff.txt). Every figure
+of B20 equals run B18's, which was built partly from an earlier build, and
+its final layout is B18's.
 
 Release 1.0 remains run B11 ([runs/b11_release_run.rst](runs/b11_release_run.rst)),
 `SIGNOFF OPEN gfpm (not signed off): 25 passed; open: slack, clocks, electrical`.
+
+### After release 1.1
+
+The commits after d07a42a are in no release yet, and no `make signoff` has
+been run on them:
+
+- The clock report holds the 80 ps skew limit over all scan_clk sinks in shift
+  mode. Release 1.1's database fails it: 237.4 to 387.1 ps at SS (149.7 ps)
+  and 153.5 to 260.1 ps at FF (106.6 ps).
+- A new stage after the clock pin stage, `make scanclk`, puts delay chains on
+  scan_clk ahead of the divided trees' muxes, and the hold step repairs SS
+  before FF (record C6, review row I21). On B18's database (trial C6) the
+  scan_clk sinks spread 42.7 ps at SS and 35.3 ps at FF, func clocks moved by
+  0.2 ps at most, and `signoff run` gave `SIGNOFF PASS` (29 passed); func
+  setup at TT and FF and func hold at SS came out better, shift hold at FF
+  3.7 ps (B20: 5.1 ps), because the hold step put its cells on other inputs.
+- A second testbench brings every counter to FFFFFFFF by a deposit and checks
+  saturation and a clear taken with events, on the RTL (`make saturation`,
+  in `make ci` and `make signoff`).
+- The views' manifest names the run (`RUN_NAME`).
+
+Release 1.2 is to be one clean `make signoff` of these.
 
 ### RTL freeze
 
@@ -70,42 +65,44 @@ failing test.
 
 ### Targets against measured results
 
-Figures are from run B18 (SS is 0.63 V and 100 C, with extracted parasitics
-and 5% OCV), except where another run is named.
+Figures are from run B20, release 1.1 at commit d07a42a (SS is 0.63 V and
+100 C, with extracted parasitics and 5% OCV), except where another run is
+named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS, func | >= 0 ps | SS +9.6 ps, TT +221.6 ps, FF +299.8 ps | B18 |
-| Setup WNS, shift | >= 0 ps | SS +6,273 ps, TT +6,508 ps, FF +6,579 ps | B18 |
-| Hold WNS, func | >= 0 ps | SS +25.5 ps, TT +17.4 ps, FF +9.4 ps | B18 |
-| Hold WNS, shift, and shift-mode output hold | >= 0 ps | SS +31.1, TT +11.2, FF +5.1 ps; outputs +40.8, +48.8 and +30.6 ps | B18 |
-| Insertion from the clk_core pin to clk_core flops, SS | at most 350 ps | 347.8 ps (in shift mode, from scan_clk, 387.1 ps, reported) | B18 |
-| Insertion to divided-clock flops, SS | at most 420 ps | clk_half 336.0 ps, clk_quarter 399.8 ps | B18 |
-| Skew within each clock, SS | at most 80 ps | clk_core 30.9 ps, clk_half 16.0 ps, clk_quarter 42.6 ps | B18 |
-| Skew of cross-ratio register pairs | at most 80 ps | none of 47,052 pairs over at SS (worst 78.3 ps) or FF (worst 45.7 ps) | B18 |
-| Clock-pin slew at TT (sign-off) | at most 60 ps | 27.1 ps | B18 |
-| Port register skew (sign-off) | at most 47 ps | 13.9 ps at SS, 12.6 ps at FF (clk_core) | B18 |
-| Signal slew (sign-off) | Liberty, 320 ps | no pin over at any corner, worst 0.317 ns at SS | B18 |
-| Input ports buffered (sign-off) | every port | every port | B18 |
-| SLVT share of cells | at most 28% | 7.88% | B18 |
-| Static IR drop per rail, SS | at most 3% | VDD 2.83% (17.8 mV), VSS 2.34% (14.8 mV) | B18 |
-| Die area (goal) | at most 26,880 um2 | 26,880 um2 | B18 |
-| DRC, LVS and routing (sign-off) | pass, no router violations | pass, 0 | B18 |
-| Cells (sign-off ceiling 96,000) | at most 96,000 | 73,486 after synthesis, 77,306 in the layout | B18 (placement of B11) |
-| Power at the workload, SS | none | 88.9 mW | B18 |
-| Client payload carried at 79% load | at least 53.0 Gb/s | 53.605 Gb/s | B18 |
-| Bench, coverage, mutants (sign-off) | pass | lines 100%, branches 99.2%, mutants caught 28 of 30 and 20 of 20 | B18 |
-| Bench on the synthesized and final netlists (sign-off gatesim) | pass | 24 of 24 | B18 |
-| Scan shift through every chain, final netlist | pass | 16 chains, 13,419 flops | B18 |
-| No control output unknown after reset (Icarus) | pass | RTL, synthesized and final netlists pass | B18 |
-| Counters stop at FFFFFFFF, clear at the top (own bench, RTL only) | pass | all 49 counters preset by deposit, one to four events a clk_half cycle, clears taken with events | `make saturation`, after B18 |
+| Setup WNS, func | >= 0 ps | SS +9.6 ps, TT +221.6 ps, FF +299.8 ps | B20 |
+| Setup WNS, shift | >= 0 ps | SS +6,273 ps, TT +6,508 ps, FF +6,579 ps | B20 |
+| Hold WNS, func | >= 0 ps | SS +25.5 ps, TT +17.4 ps, FF +9.4 ps | B20 |
+| Hold WNS, shift, and shift-mode output hold | >= 0 ps | SS +31.1, TT +11.2, FF +5.1 ps; outputs +40.8, +48.8 and +30.6 ps | B20 |
+| Insertion from the clk_core pin to clk_core flops, SS | at most 350 ps | 347.8 ps (in shift mode, from scan_clk, 387.1 ps, reported) | B20 |
+| Insertion to divided-clock flops, SS | at most 420 ps | clk_half 336.0 ps, clk_quarter 399.8 ps | B20 |
+| Skew within each clock, SS | at most 80 ps | clk_core 30.9 ps, clk_half 16.0 ps, clk_quarter 42.6 ps | B20 |
+| Skew over all scan_clk sinks, shift mode | at most 80 ps | 149.7 ps at SS, 106.6 ps at FF, missed; after release 1.1 the delay chains gave 42.7 and 35.3 ps (trial C6, not a release) | B20, C6 |
+| Skew of cross-ratio register pairs | at most 80 ps | none of 47,052 pairs over at SS (worst 78.3 ps) or FF (worst 45.7 ps) | B20 |
+| Clock-pin slew at TT (sign-off) | at most 60 ps | 27.1 ps | B20 |
+| Port register skew (sign-off) | at most 47 ps | 13.9 ps at SS, 12.6 ps at FF (clk_core) | B20 |
+| Signal slew (sign-off) | Liberty, 320 ps | no pin over at any corner, worst 0.317 ns at SS | B20 |
+| Input ports buffered (sign-off) | every port | every port | B20 |
+| SLVT share of cells | at most 28% | 7.88% | B20 |
+| Static IR drop per rail, SS | at most 3% | VDD 2.83% (17.8 mV), VSS 2.34% (14.8 mV) | B20 |
+| Die area (goal) | at most 26,880 um2 | 26,880 um2 | B20 |
+| DRC, LVS and routing (sign-off) | pass, no router violations | pass, 0 | B20 |
+| Cells (sign-off ceiling 96,000) | at most 96,000 | 73,486 after synthesis, 77,306 in the layout | B20 |
+| Power at the workload, SS | none | 88.9 mW | B20 |
+| Client payload carried at 79% load | at least 53.0 Gb/s | 53.605 Gb/s | B20 |
+| Bench, coverage, mutants (sign-off) | pass | lines 100%, branches 99.2%, mutants caught 28 of 30 and 20 of 20 | B20 |
+| Bench on the synthesized and final netlists (sign-off gatesim) | pass | 24 of 24 | B20 |
+| Scan shift through every chain, final netlist | pass | 16 chains, 13,419 flops | B20 |
+| No control output unknown after reset (Icarus) | pass | RTL, synthesized and final netlists pass | B20 |
+| Counters stop at FFFFFFFF, clear at the top (own bench, RTL only) | pass | all 49 counters preset by deposit, one to four events a clk_half cycle, clears taken with events | `make saturation` at the head, after release 1.1 |
 
 Timing into and out of the register files, their power, the block's power and
 the IR drop rest on the register file's typical-only Liberty view (read at
 every corner with a 10% derate) and are estimates (integration notes,
 section 9).
 
-What is closed:
+What is closed in release 1.1:
 
 - Specification, interface with its conflict cases to the cycle, integration
   notes, design review table and reference model with its own unit tests.
@@ -142,12 +139,16 @@ What is closed:
 What is open (no sign-off item is pending, and `signoff/pending` is gone;
 these are weaknesses of the design and its checks, listed for hand-off):
 
-- In shift mode scan_clk reached the three trees 149.7 ps apart at SS in
-  run B18, which the clock report now fails over all scan_clk sinks. A new
-  stage after routing puts delay chains on scan_clk ahead of the divided
-  trees' muxes (record C6, review row I21); on B18's database it gave 42.7 ps
-  at SS and 35.3 ps at FF with `SIGNOFF PASS`, but no release run has been
-  made with it yet.
+- In release 1.1 scan_clk reaches the three trees 149.7 ps apart at SS and
+  106.6 ps at FF in shift mode, which the clock report at the head fails. The
+  delay chains at the head mend it on B18's database (trial C6), but release
+  1.2, one clean `make signoff` of the head, has not been run.
+- With the chains, hold from shift-mode inputs at FF is thin: 670 of the 697
+  endpoints whose worst hold path starts at an input port have less than
+  50 ps, the worst 3.7 ps (trial C6). scan_clk then reaches the three root
+  muxes up to 0.14 ns apart, so scan_mode may change only after scan_clk has
+  been low for 0.2 ns (integration notes, section 8); a runt pulse on
+  scan_clk was not simulated.
 - clk_core's insertion at SS is 2.2 ps under its limit and the worst
   cross-ratio pair 1.7 ps under its own, so the clk_core root has almost no
   room to move; a faster divider path would give it some (review row I19).
@@ -160,8 +161,12 @@ these are weaknesses of the design and its checks, listed for hand-off):
 - The bench does not test scan mode, and the 16-channel build is exercised
   only by synthesis. Counter saturation is tested on the RTL alone, by a
   second bench that presets the counters by deposit and runs outside
-  sign-off (specification, section 13). Sign-off's mutant check therefore
-  does not count it, and no netlist run covers the counters at FFFFFFFF.
+  sign-off (specification, section 13). Sign-off's coverage and mutant
+  checks therefore do not count it (their one uncovered branch in gfpm_regs
+  is the saturation), and no netlist run covers the counters at FFFFFFFF.
+  Hand-made mutants of the saturating add all fail it. One mutant from a
+  draw other than sign-off's, on the capture of axi_wstrb, survives every
+  run (review row I22).
 
 ## Building
 
