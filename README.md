@@ -136,8 +136,9 @@ What is closed in release 1.1:
   power, grid, ir, macros, placement, sdc and constraint checks on the routed
   database.
 
-What is open (no sign-off item is pending, and `signoff/pending` is gone;
-these are weaknesses of the design and its checks, listed for hand-off):
+What is open (`signoff/pending` holds one row of the project's own, the
+scan_clk skew below; no sign-off item is pending; the rest are weaknesses of
+the design and its checks, listed for hand-off):
 
 - In release 1.1 scan_clk reaches the three trees 149.7 ps apart at SS and
   106.6 ps at FF in shift mode, which the clock report at the head fails. The
