@@ -53,7 +53,8 @@ been run on them:
   in `make ci` and `make signoff`).
 - The views' manifest names the run (`RUN_NAME`).
 
-Release 1.2 is to be one clean `make signoff` of these.
+Release 1.2 is to be one clean `make signoff` of these. Until then
+`signoff/pending` lists the scan_clk skew with release 1.1's figure.
 
 ### RTL freeze
 
