@@ -137,18 +137,19 @@ transfer on core edges S + 2m and the ODU port on core edges S + 4m. Each port
 budget is counted from the mean arrival of the port's clock at the block's
 registers.
 
-The insertion delays from the clk_core pin measured in run B20, release 1.1
+The insertion delays from the clk_core pin measured in run B21, release 1.2
 (func mode, sign-off's parasitics), are given below. The specification sets 350 ps for
 clk_core and 420 ps for the divided clocks at SS (specification, section 10).
-In shift mode the trees carry scan_clk; its insertion is given in the README
-and is not held to these limits.
+In shift mode the trees carry scan_clk, which reaches all their sinks from
+350.0 to 392.6 ps at SS and from 234.5 to 269.8 ps at FF after the scan_clk
+pin. That insertion is not held to these limits.
 
 ===========  ===================  ===================
 Clock        SS, min to max (ps)  FF, min to max (ps)
 ===========  ===================  ===================
-clk_core     316.8 to 347.8       211.6 to 237.6
-clk_half     320.1 to 336.0       200.9 to 213.0
-clk_quarter  357.2 to 399.8       233.2 to 266.4
+clk_core     316.9 to 347.9       211.7 to 237.6
+clk_half     320.2 to 336.1       201.0 to 213.0
+clk_quarter  357.3 to 400.0       233.3 to 266.5
 ===========  ===================  ===================
 
 3 Resets
@@ -367,8 +368,8 @@ rest on the typical model and are estimates:
   power at SS,
 * the static IR drop, which is judged at that power.
 
-Release 1.1 (run B20, one clean build at one commit) is signed off: the
+Release 1.2 (run B21, one clean build at one commit) is signed off: the
 sign-off command passed every check and the project's own checks passed. The
-README's table gives its figures. The delay chains on scan_clk ahead of the
-divided trees (specification, section 10) and the rule on scan_mode in
-section 8 come after release 1.1 and are in no release yet.
+README's table gives its figures. It is the first release with the delay
+chains on scan_clk ahead of the divided trees (specification, section 10),
+and so with the rule on scan_mode in section 8.

@@ -120,8 +120,8 @@ cells, synthesis and layout                 73,486 and 77,306
 The views were written by this run. Their manifest names commit d07a42a, not
 dirty, and the final database by its hash (sha256 324602af...); the run name
 was added to the manifest after release 1.1. ``b20_skew_summary.rst`` is the
-views' cross-ratio skew summary of this run, and ``routed_b20.png`` is drawn
-from its final database.
+views' cross-ratio skew summary of this run. Its layout picture,
+``routed_b20.png``, was replaced by release 1.2's.
 
 Unchecked
 =========

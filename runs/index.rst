@@ -9,7 +9,7 @@ mode per session by ``scripts/report_timing.tcl``. Area is the placed standard-
 cell area without taps. Overflow and DRC apply from global and detailed routing
 on. Run B4 gives its tree timing at SS (setup) and FF (hold) with placement
 parasitics, its global-route overflow and the violations after the first
-detailed-routing iteration, which did not converge. Runs B8, B9, B11, B13, B14, B16, B17, B18 and B20 give sign-
+detailed-routing iteration, which did not converge. Runs B8, B9, B11, B13, B14, B16, B17, B18, B20 and B21 give sign-
 off's figures (extracted parasitics, each corner alone), and their DRC column
 is sign-off's deck. Run B15 was stopped in its repair after routing and gives
 only its routing. Trials T0 to T9, C2, C3, C4, C5, C6 and G1 and the grid estimates P1 and P2
@@ -58,11 +58,12 @@ C5    pins    12           +9.6         0             +5.1 FF    n/a       0    
 B18   final   12           +9.6         0             +5.1 FF    0         0        11,601      c5_clock_pins.rst
 C6    final   12           +9.6         0             +3.7 FF    0         0        11,605      c6_scan_clock.rst
 B20   final   12           +9.6         0             +5.1 FF    0         0        11,601      b20_release_1_1.rst
+B21   final   12           +9.6         0             +3.7 FF    0         0        11,605      b21_release_1_2.rst
 ====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
-The picture ``routed_b20.png`` shows run B20, release 1.1, whose layout is
-run B18's (B17's was the same placement but for one buffer; both were
-replaced), ``routed_b16.png`` run B16, ``routed_b13.png`` run B13 and ``routed_b11.png`` run B11,
+The picture ``routed_b21.png`` shows run B21, release 1.2, whose cells are
+those of release 1.1 (run B20, whose picture it replaces) with 14 chain
+buffers added and two more hold cells, ``routed_b16.png`` run B16, ``routed_b13.png`` run B13 and ``routed_b11.png`` run B11,
 release 1.0 (all four have the placement of B11).
 ``routed_b8.png`` shows run B9 (its cells are those of B8), and
 ``placed_r6.png`` shows run R6, with cells coloured by unit and the register

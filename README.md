@@ -12,49 +12,44 @@ and registers are in [doc/interface.rst](doc/interface.rst), the integration
 notes are in [doc/integration.rst](doc/integration.rst), and the review of the
 plan is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed database of run B20, release 1.1, cells coloured by unit, register files dark grey](runs/routed_b20.png)
+![Routed database of run B21, release 1.2, cells coloured by unit, register files dark grey](runs/routed_b21.png)
 
 ## Status
 
-**Release 1.1 is run B20 at commit d07a42a, and it is signed off.** `make
+**Release 1.2 is run B21 at commit 4446327, and it is signed off.** `make
 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran in a fresh clone of that
 commit, with an empty build folder and an empty HOME and the locked limits
-beside it, in 4 h 23 min, and gave `SIGNOFF PASS gfpm: 28 passed; not
+beside it, in 4 h 55 min, and gave `SIGNOFF PASS gfpm: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record` (the record
 check writes `runs/signoff.csv` under `--record` instead of comparing). Every
-one of the project's own checks passed in the same target. `signoff run
---release` on the same build, with its own output folder, gave `SIGNOFF PASS gfpm: 29 passed; not
+one of the project's own checks passed in the same target, the clock report's
+skew over all scan_clk sinks in shift mode and the counter saturation bench
+included. `signoff run --release` on the same build, with its own output
+folder, gave `SIGNOFF PASS gfpm: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults`.
-The record is [runs/b20_release_1_1.rst](runs/b20_release_1_1.rst), the
-sign-off excerpt [runs/b20_signoff.txt](runs/b20_signoff.txt). Every figure
-of B20 equals run B18's, which was built partly from an earlier build, and
-its final layout is B18's.
+The record is [runs/b21_release_1_2.rst](runs/b21_release_1_2.rst), the
+sign-off excerpt [runs/b21_signoff.txt](runs/b21_signoff.txt).
 
-Release 1.0 remains run B11 ([runs/b11_release_run.rst](runs/b11_release_run.rst)),
+Release 1.2 adds to release 1.1:
+
+- delay chains on scan_clk ahead of the divided trees' muxes, built after
+  the clock pin stage (`make scanclk`, record C6, review row I21), which
+  bring the scan_clk sinks in shift mode within 42.7 ps at SS and 35.3 ps at
+  FF (release 1.1: 149.7 and 106.6 ps),
+- hold repair at SS and then at FF, each corner read alone (`make alone`),
+- the clock report's 80 ps limit over all scan_clk sinks in shift mode,
+- a second testbench that brings every counter to FFFFFFFF by a deposit and
+  checks saturation and a clear taken with events (`make saturation`),
+- the run name in the views' manifest (`RUN_NAME`).
+
+Func clock arrivals moved by 0.1 to 0.2 ps against release 1.1, and the
+worst cross-ratio pair stayed at 78.3 ps at SS.
+
+Release 1.1 remains run B20 at commit d07a42a
+([runs/b20_release_1_1.rst](runs/b20_release_1_1.rst)), signed off with
+the scan_clk spread above, and release 1.0 run B11
+([runs/b11_release_run.rst](runs/b11_release_run.rst)),
 `SIGNOFF OPEN gfpm (not signed off): 25 passed; open: slack, clocks, electrical`.
-
-### After release 1.1
-
-The commits after d07a42a are in no release yet, and no `make signoff` has
-been run on them:
-
-- The clock report holds the 80 ps skew limit over all scan_clk sinks in shift
-  mode. Release 1.1's database fails it: 237.4 to 387.1 ps at SS (149.7 ps)
-  and 153.5 to 260.1 ps at FF (106.6 ps).
-- A new stage after the clock pin stage, `make scanclk`, puts delay chains on
-  scan_clk ahead of the divided trees' muxes, and the hold step repairs SS
-  before FF (record C6, review row I21). On B18's database (trial C6) the
-  scan_clk sinks spread 42.7 ps at SS and 35.3 ps at FF, func clocks moved by
-  0.2 ps at most, and `signoff run` gave `SIGNOFF PASS` (29 passed); func
-  setup at TT and FF and func hold at SS came out better, shift hold at FF
-  3.7 ps (B20: 5.1 ps), because the hold step put its cells on other inputs.
-- A second testbench brings every counter to FFFFFFFF by a deposit and checks
-  saturation and a clear taken with events, on the RTL (`make saturation`,
-  in `make ci` and `make signoff`).
-- The views' manifest names the run (`RUN_NAME`).
-
-Release 1.2 is to be one clean `make signoff` of these. Until then
-`signoff/pending` lists the scan_clk skew with release 1.1's figure.
 
 ### RTL freeze
 
@@ -66,44 +61,44 @@ failing test.
 
 ### Targets against measured results
 
-Figures are from run B20, release 1.1 at commit d07a42a (SS is 0.63 V and
+Figures are from run B21, release 1.2 at commit 4446327 (SS is 0.63 V and
 100 C, with extracted parasitics and 5% OCV), except where another run is
 named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS, func | >= 0 ps | SS +9.6 ps, TT +221.6 ps, FF +299.8 ps | B20 |
-| Setup WNS, shift | >= 0 ps | SS +6,273 ps, TT +6,508 ps, FF +6,579 ps | B20 |
-| Hold WNS, func | >= 0 ps | SS +25.5 ps, TT +17.4 ps, FF +9.4 ps | B20 |
-| Hold WNS, shift, and shift-mode output hold | >= 0 ps | SS +31.1, TT +11.2, FF +5.1 ps; outputs +40.8, +48.8 and +30.6 ps | B20 |
-| Insertion from the clk_core pin to clk_core flops, SS | at most 350 ps | 347.8 ps (in shift mode, from scan_clk, 387.1 ps, reported) | B20 |
-| Insertion to divided-clock flops, SS | at most 420 ps | clk_half 336.0 ps, clk_quarter 399.8 ps | B20 |
-| Skew within each clock, SS | at most 80 ps | clk_core 30.9 ps, clk_half 16.0 ps, clk_quarter 42.6 ps | B20 |
-| Skew over all scan_clk sinks, shift mode | at most 80 ps | 149.7 ps at SS, 106.6 ps at FF, missed; after release 1.1 the delay chains gave 42.7 and 35.3 ps (trial C6, not a release) | B20, C6 |
-| Skew of cross-ratio register pairs | at most 80 ps | none of 47,052 pairs over at SS (worst 78.3 ps) or FF (worst 45.7 ps) | B20 |
-| Clock-pin slew at TT (sign-off) | at most 60 ps | 27.1 ps | B20 |
-| Port register skew (sign-off) | at most 47 ps | 13.9 ps at SS, 12.6 ps at FF (clk_core) | B20 |
-| Signal slew (sign-off) | Liberty, 320 ps | no pin over at any corner, worst 0.317 ns at SS | B20 |
-| Input ports buffered (sign-off) | every port | every port | B20 |
-| SLVT share of cells | at most 28% | 7.88% | B20 |
-| Static IR drop per rail, SS | at most 3% | VDD 2.83% (17.8 mV), VSS 2.34% (14.8 mV) | B20 |
-| Die area (goal) | at most 26,880 um2 | 26,880 um2 | B20 |
-| DRC, LVS and routing (sign-off) | pass, no router violations | pass, 0 | B20 |
-| Cells (sign-off ceiling 96,000) | at most 96,000 | 73,486 after synthesis, 77,306 in the layout | B20 |
-| Power at the workload, SS | none | 88.9 mW | B20 |
-| Client payload carried at 79% load | at least 53.0 Gb/s | 53.605 Gb/s | B20 |
-| Bench, coverage, mutants (sign-off) | pass | lines 100%, branches 99.2%, mutants caught 28 of 30 and 20 of 20 | B20 |
-| Bench on the synthesized and final netlists (sign-off gatesim) | pass | 24 of 24 | B20 |
-| Scan shift through every chain, final netlist | pass | 16 chains, 13,419 flops | B20 |
-| No control output unknown after reset (Icarus) | pass | RTL, synthesized and final netlists pass | B20 |
-| Counters stop at FFFFFFFF, clear at the top (own bench, RTL only) | pass | all 49 counters preset by deposit, one to four events a clk_half cycle, clears taken with events | `make saturation` at the head, after release 1.1 |
+| Setup WNS, func | >= 0 ps | SS +9.6 ps, TT +240.1 ps, FF +321.4 ps | B21 |
+| Setup WNS, shift | >= 0 ps | SS +6,393 ps, TT +6,574 ps, FF +6,638 ps | B21 |
+| Hold WNS, func | >= 0 ps | SS +31.1 ps, TT +17.4 ps, FF +9.4 ps | B21 |
+| Hold WNS, shift, and shift-mode output hold | >= 0 ps | SS +31.1, TT +15.8, FF +3.7 ps; outputs +92.1, +64.5 and +48.1 ps | B21 |
+| Insertion from the clk_core pin to clk_core flops, SS | at most 350 ps | 347.9 ps (in shift mode, from scan_clk, 387.7 ps, reported) | B21 |
+| Insertion to divided-clock flops, SS | at most 420 ps | clk_half 336.1 ps, clk_quarter 400.0 ps | B21 |
+| Skew within each clock, SS | at most 80 ps | clk_core 30.9 ps, clk_half 16.0 ps, clk_quarter 42.7 ps | B21 |
+| Skew over all scan_clk sinks, shift mode | at most 80 ps | 42.7 ps at SS (350.0 to 392.6 ps), 35.3 ps at FF (234.5 to 269.8 ps); release 1.1 missed it with 149.7 and 106.6 ps | B21 |
+| Skew of cross-ratio register pairs | at most 80 ps | none of 47,052 pairs over at SS (worst 78.3 ps) or FF (worst 45.8 ps) | B21 |
+| Clock-pin slew at TT (sign-off) | at most 60 ps | 27.1 ps | B21 |
+| Port register skew (sign-off) | at most 47 ps | 13.9 ps at SS, 12.6 ps at FF (clk_core); scan_clk in shift mode 14.8 ps | B21 |
+| Signal slew (sign-off) | Liberty, 320 ps | no pin over at any corner, worst 0.317 ns at SS | B21 |
+| Input ports buffered (sign-off) | every port | every port | B21 |
+| SLVT share of cells | at most 28% | 7.89% | B21 |
+| Static IR drop per rail, SS | at most 3% | VDD 2.83% (17.8 mV), VSS 2.34% (14.8 mV) | B21 |
+| Die area (goal) | at most 26,880 um2 | 26,880 um2 | B21 |
+| DRC, LVS and routing (sign-off) | pass, no router violations | pass, 0 | B21 |
+| Cells (sign-off ceiling 96,000) | at most 96,000 | 73,486 after synthesis, 77,322 in the layout | B21 |
+| Power at the workload, SS | none | 88.9 mW | B21 |
+| Client payload carried at 79% load | at least 53.0 Gb/s | 53.605 Gb/s | B21 |
+| Bench, coverage, mutants (sign-off) | pass | lines 100%, branches 99.2%, mutants caught 28 of 30 and 20 of 20 | B21 |
+| Bench on the synthesized and final netlists (sign-off gatesim) | pass | 24 of 24 | B21 |
+| Scan shift through every chain, final netlist | pass | 16 chains, 13,419 flops | B21 |
+| No control output unknown after reset (Icarus) | pass | RTL, synthesized and final netlists pass | B21 |
+| Counters stop at FFFFFFFF, clear at the top (own bench, RTL only) | pass | all 49 counters preset by deposit, one to four events a clk_half cycle, clears taken with events | B21 |
 
 Timing into and out of the register files, their power, the block's power and
 the IR drop rest on the register file's typical-only Liberty view (read at
 every corner with a 10% derate) and are estimates (integration notes,
 section 9).
 
-What is closed in release 1.1:
+What is closed in release 1.2:
 
 - Specification, interface with its conflict cases to the cycle, integration
   notes, design review table and reference model with its own unit tests.
@@ -122,36 +117,39 @@ What is closed in release 1.1:
   corner that still fails, an SS pass there sizing cells only) that routes
   again from a written database when the router finds a pin without access,
   register file clock pins near their insertion limit fed from one level
-  higher in their tree, hold repair at FF read alone, GDS, and hand-off views
+  higher in their tree, delay chains on scan_clk ahead of the divided trees'
+  muxes, hold repair at SS and then FF each read alone, GDS, and hand-off views
   with stand-alone SDC and the cross-ratio skew report, all built by `make`.
 - Setup and hold at every corner in both modes, shift-mode output hold
   included (sign-off's slack check, 36 of 36 items).
 - Signal slew and capacitance, clock-pin slew, port-register skew and input
   port buffers at every corner (sign-off's electrical and clocks checks).
-- Insertion of every clock from the clk_core pin (clk_core 347.8 ps,
-  clk_half 336.0 ps and clk_quarter 399.8 ps at SS), skew within each clock
-  (30.9, 16.0 and 42.6 ps at SS), and every cross-ratio register pair within
+- Insertion of every clock from the clk_core pin (clk_core 347.9 ps,
+  clk_half 336.1 ps and clk_quarter 400.0 ps at SS), skew within each clock
+  (30.9, 16.0 and 42.7 ps at SS), skew over all scan_clk sinks in shift mode
+  (42.7 ps at SS, 35.3 ps at FF), and every cross-ratio register pair within
   80 ps at SS and FF (worst 78.3 ps), by the project's clock report in both
   modes at SS and FF.
+- Counters stop at FFFFFFFF, and a clear taken with events at the top clears
+  them, by the counter saturation bench on the RTL.
 - Sign-off's routing, DRC, LVS, rtl, equiv, gatesim, structure, crossings,
   power, grid, ir, macros, placement, sdc and constraint checks on the routed
   database.
 
-What is open (`signoff/pending` holds one row of the project's own, the
-scan_clk skew below; no sign-off item is pending; the rest are weaknesses of
-the design and its checks, listed for hand-off):
+What is open (no sign-off item or own target is pending, so there is no
+`signoff/pending`; these are weaknesses of the design and its checks, listed
+for hand-off):
 
-- In release 1.1 scan_clk reaches the three trees 149.7 ps apart at SS and
-  106.6 ps at FF in shift mode, which the clock report at the head fails. The
-  delay chains at the head mend it on B18's database (trial C6), but release
-  1.2, one clean `make signoff` of the head, has not been run.
-- With the chains, hold from shift-mode inputs at FF is thin: 670 of the 697
-  endpoints whose worst hold path starts at an input port have less than
-  50 ps, the worst 3.7 ps (trial C6). scan_clk then reaches the three root
+- With the chains, hold from shift-mode inputs at FF is thin, the worst
+  3.7 ps (pkt_valid into u_pkt_intake, run B21). On trial C6, whose
+  figures B21 repeats, 670 of the 697 endpoints whose worst hold path starts
+  at an input port had less than 50 ps. scan_clk reaches the three root
   muxes up to 0.14 ns apart, so scan_mode may change only after scan_clk has
-  been low for 0.2 ns (integration notes, section 8); a runt pulse on
-  scan_clk was not simulated.
-- clk_core's insertion at SS is 2.2 ps under its limit and the worst
+  been low for 0.2 ns (integration notes, section 8). A runt pulse on
+  scan_clk through the chains was not simulated, the clock report reads SS
+  and FF but not TT, and the scan clock stage has not been run on a database
+  that needs no chain.
+- clk_core's insertion at SS is 2.1 ps under its limit and the worst
   cross-ratio pair 1.7 ps under its own, so the clk_core root has almost no
   room to move; a faster divider path would give it some (review row I19).
 - Placing the write control in a region above the band overflowed global
