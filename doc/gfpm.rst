@@ -803,8 +803,9 @@ divider path, so in run B18 the scan_clk sinks spread from 237.4 ps (clk_half)
 to 387.1 ps (clk_core) at SS. After routing, a chain of clock buffers is
 therefore placed on scan_clk ahead of the scan input of each divided tree's
 mux, sized on the extracted layout at SS to bring the middle of that tree's
-window to the middle of the clk_core tree's (record C6). Func clocks do not
-pass the chains. The skew limit holds over all scan_clk sinks in shift mode,
+window to the middle of the clk_core tree's (record C6). In run B21 the
+chains hold 9 buffers (clk_half) and 5 (clk_quarter), and the scan_clk sinks
+lie from 350.0 to 392.6 ps at SS. Func clocks do not pass the chains. The skew limit holds over all scan_clk sinks in shift mode,
 and within each tree in both modes. The timer checks both the functional and
 the scan input of each flop whatever scan_en holds, so the shift-mode timing
 also covers a capture cycle taken with scan_mode high. The shift-mode insertion from scan_clk
