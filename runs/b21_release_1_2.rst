@@ -120,28 +120,28 @@ registers, fell from 94.3 to 14.8 ps. Every figure in trial C6's table,
 which ran the same stages on run B18's database on 4 threads, recurs here but
 the worst func cross-ratio pair at FF (45.7 ps in C6, 45.8 ps here).
 
-==========================================  ======================  ======================
-Figure (SS unless named)                    Release 1.1, run B20    Release 1.2, run B21
-==========================================  ======================  ======================
-scan_clk sinks, all trees, shift, SS        237.4 to 387.1 (149.7)  350.0 to 392.6 (42.7)
-scan_clk sinks, all trees, shift, FF        153.5 to 260.1 (106.6)  234.5 to 269.8 (35.3)
-scan_clk tree skews, shift, SS              30.9, 16.0, 42.6        30.9, 16.0, 42.7
-cross-tree pairs over 80 ps, shift, SS, FF  3,895 and 3,566         none (worst 31.2, 26.3)
-clk_core insertion, func                    316.8 to 347.8          316.9 to 347.9
-clk_half insertion, func                    320.1 to 336.0          320.2 to 336.1
-clk_quarter insertion, func                 357.2 to 399.8          357.3 to 400.0
-cross-ratio pairs over 80 ps, func          none (worst 78.3, 45.7) none (worst 78.3, 45.8)
-setup WNS func, SS, TT, FF (ps)             +9.6, +221.6, +299.8    +9.6, +240.1, +321.4
-setup WNS shift, SS, TT, FF (ps)            +6,273, +6,508, +6,579  +6,393, +6,574, +6,638
-hold WNS func, SS, TT, FF (ps)              +25.5, +17.4, +9.4      +31.1, +17.4, +9.4
-hold WNS shift, SS, TT, FF (ps)             +31.1, +11.2, +5.1      +31.1, +15.8, +3.7
-port register skew, sign-off figure         94.3                    14.8
-SLVT share                                  7.88%                   7.89%
-power at the workload                       88.91 mW                88.91 mW
-cells in the layout                         77,306                  77,322
-cell area                                   11,601.1 um2            11,605.0 um2
-wire                                        628,846 um              628,886 um
-==========================================  ======================  ======================
+==========================================  =======================  =======================
+Figure (SS unless named)                    Release 1.1, run B20     Release 1.2, run B21
+==========================================  =======================  =======================
+scan_clk sinks, all trees, shift, SS        237.4 to 387.1 (149.7)   350.0 to 392.6 (42.7)
+scan_clk sinks, all trees, shift, FF        153.5 to 260.1 (106.6)   234.5 to 269.8 (35.3)
+scan_clk tree skews, shift, SS              30.9, 16.0, 42.6         30.9, 16.0, 42.7
+cross-tree pairs over 80 ps, shift, SS, FF  3,895 and 3,566          none (worst 31.2, 26.3)
+clk_core insertion, func                    316.8 to 347.8           316.9 to 347.9
+clk_half insertion, func                    320.1 to 336.0           320.2 to 336.1
+clk_quarter insertion, func                 357.2 to 399.8           357.3 to 400.0
+cross-ratio pairs over 80 ps, func          none (worst 78.3, 45.7)  none (worst 78.3, 45.8)
+setup WNS func, SS, TT, FF (ps)             +9.6, +221.6, +299.8     +9.6, +240.1, +321.4
+setup WNS shift, SS, TT, FF (ps)            +6,273, +6,508, +6,579   +6,393, +6,574, +6,638
+hold WNS func, SS, TT, FF (ps)              +25.5, +17.4, +9.4       +31.1, +17.4, +9.4
+hold WNS shift, SS, TT, FF (ps)             +31.1, +11.2, +5.1       +31.1, +15.8, +3.7
+port register skew, sign-off figure         94.3                     14.8
+SLVT share                                  7.88%                    7.89%
+power at the workload                       88.91 mW                 88.91 mW
+cells in the layout                         77,306                   77,322
+cell area                                   11,601.1 um2             11,605.0 um2
+wire                                        628,846 um               628,886 um
+==========================================  =======================  =======================
 
 The cross-tree counts in shift mode are read from the clock report's pair
 lists, which list those pairs in shift mode without holding them to the
