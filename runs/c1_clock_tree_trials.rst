@@ -23,21 +23,21 @@ against ``prep_premix`` at 306 ps in T3).
 Trials T0 to T5 and T7 ran on the gated netlist, T6, T8 and T9 on a netlist
 synthesized without clock gates (11% more logic area, 12,745 to 14,191 um2).
 
-====  ==============================================  ===========  ===========  ===========
-Run   Change against T0                               clk_core     clk_half     clk_quarter
-                                                      (ps)         (ps)         (ps)
-====  ==============================================  ===========  ===========  ===========
-T0    flow as committed (clusters 30 um)              377 to 588   408 to 473   487 to 596
-T1    clusters 20 um and 20 sinks, balanced levels    380 to 619   409 to 473   489 to 627
-T2    T1 with clock wires estimated on M3 in the tree 380 to 619   409 to 473   489 to 627
-T3    clock generator cells locked                    306 to 515   346 to 412   350 to 482
-T4    T3, builder's delay chains kept                 353 to 473   376 to 402   405 to 514
-T5    T3, gates split to 24 registers each            320 to 430   345 to 378   367 to 476
-T7    T3, gates split to 12 registers each            288 to 422   335 to 367   361 to 465
-T6    T3, no clock gates                              308 to 381   310 to 334   326 to 487
-T8    T6, clusters 20 um and 20 sinks                 296 to 375   310 to 340   350 to 460
-T9    T6, clusters 15 um and 16 sinks                 304 to 373   311 to 340   342 to 474
-====  ==============================================  ===========  ===========  ===========
+====  ===============================================  ===========  ===========  ===========
+Run   Change against T0                                clk_core     clk_half     clk_quarter
+                                                       (ps)         (ps)         (ps)
+====  ===============================================  ===========  ===========  ===========
+T0    flow as committed (clusters 30 um)               377 to 588   408 to 473   487 to 596
+T1    clusters 20 um and 20 sinks, balanced levels     380 to 619   409 to 473   489 to 627
+T2    T1 with clock wires estimated on M3 in the tree  380 to 619   409 to 473   489 to 627
+T3    clock generator cells locked                     306 to 515   346 to 412   350 to 482
+T4    T3, builder's delay chains kept                  353 to 473   376 to 402   405 to 514
+T5    T3, gates split to 24 registers each             320 to 430   345 to 378   367 to 476
+T7    T3, gates split to 12 registers each             288 to 422   335 to 367   361 to 465
+T6    T3, no clock gates                               308 to 381   310 to 334   326 to 487
+T8    T6, clusters 20 um and 20 sinks                  296 to 375   310 to 340   350 to 460
+T9    T6, clusters 15 um and 16 sinks                  304 to 373   311 to 340   342 to 474
+====  ===============================================  ===========  ===========  ===========
 
 Each range runs from the earliest to the latest sink, register file clock pins
 included. The clk_core figures include the delay buffers that the balancing step

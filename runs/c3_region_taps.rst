@@ -88,13 +88,13 @@ After routing
 Run B13 built the rt2 tree with ``make`` and routed it. Sign-off's parasitics
 at SS (func, late arrivals with the OCV derate), against run B11:
 
-===========  =====================  =====================
-Clock        B11 (ps)               B13 (ps)
-===========  =====================  =====================
-clk_core     304.1 to 492.6 (188.5) 312.1 to 423.6 (111.5)
-clk_half     306.7 to 323.8 (17.1)  320.0 to 337.5 (17.6)
-clk_quarter  335.3 to 517.1 (181.8) 347.0 to 555.4 (208.4)
-===========  =====================  =====================
+===========  ======================  ======================
+Clock        B11 (ps)                B13 (ps)
+===========  ======================  ======================
+clk_core     304.1 to 492.6 (188.5)  312.1 to 423.6 (111.5)
+clk_half     306.7 to 323.8 (17.1)   320.0 to 337.5 (17.6)
+clk_quarter  335.3 to 517.1 (181.8)  347.0 to 555.4 (208.4)
+===========  ======================  ======================
 
 Cross-ratio pairs over 80 ps fell from 19,425 to 5,346 at SS and from 5,547
 to 708 at FF, port-register skew from 97.5 to 50.7 ps, and hold closed at every

@@ -65,7 +65,7 @@ u_ram_0 wclk         344.7   340.6
 u_ram_1 wclk         351.5   335.6
 u_ram_2 wclk         345.6   333.2
 u_ram_3 wclk         351.3   334.5
-other 28 pins        as before, within 0.3 ps
+other 28 pins        -       within 0.3 ps of before
 ===================  ======  ======
 
 The step chose u_ram_1, u_ram_2 and u_ram_3 (all three behind
