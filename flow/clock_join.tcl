@@ -751,7 +751,13 @@ proc balance_regions {} {
         dict set step $name [expr {$mean - [dict get $added $name]}]
       }
       set buffer_step [expr {[dict exists $step $name] ? max([dict get $step $name], 5.0) : 15.0}]
-      if {[dict get $target $root] - $mean <= $buffer_step / 2} continue
+      # A buffer goes in only where it leaves the region nearer its target
+      # by a clear margin. An overshoot raises the clock's latest registers
+      # against an insertion limit with a few ps of room, while a shortfall
+      # spends skew, which has tens of ps: in run G6 the north clk_core
+      # region, the clock's latest, took a third buffer for a 6.7 ps shortfall
+      # at a 13.4 ps step and ended 6.7 ps past its target.
+      if {[dict get $target $root] - $mean <= 0.6 * $buffer_step} continue
       set inst [[ord::get_db_block] findInst ${name}_buffer]
       lassign [$inst getLocation] x y
       insert_buffer -buffer_cell $::env(CTS_BUFFERS) -load_pins [get_pins ${name}_buffer/A] \

@@ -486,7 +486,6 @@ module gfpm #(
     .NUM_CHANNELS (N)
   ) u_rd_ctrl (
     .clk_quarter      (clk_quarter),
-    .test_enable      (scan_en),
     .quarter_reset    (quarter_reset),
     .core_reset_q     (core_reset_q),
     .pub_commit       (pub_commit),

@@ -7,7 +7,6 @@ module gfpm_rd_ctrl #(
   parameter int NUM_CHANNELS = 12
 ) (
   input  logic                       clk_quarter,
-  input  logic                       test_enable,
   input  logic                       quarter_reset,
   input  logic                       core_reset_q,
 
@@ -83,15 +82,12 @@ module gfpm_rd_ctrl #(
   // Channel state
   // ---------------------------------------------------------------------------
 
-  // Packed, because each channel is written on a gated clock of its own and
-  // Yosys turns an unpacked array with several write clocks into a memory
-  // that it cannot map to flops
-  logic [NUM_CHANNELS-1:0][10:0] read_pointer;
-  logic [NUM_CHANNELS-1:0]       in_idle;
-  logic [NUM_CHANNELS-1:0][1:0]  idle_phase;
-  logic [NUM_CHANNELS-1:0][3:0]  residue_count;
-  logic [NUM_CHANNELS-1:0][63:0] residue_word;
-  logic [7:0]                    release_word [NUM_CHANNELS];
+  logic [10:0] read_pointer  [NUM_CHANNELS];
+  logic        in_idle       [NUM_CHANNELS];
+  logic [1:0]  idle_phase    [NUM_CHANNELS];
+  logic [3:0]  residue_count [NUM_CHANNELS];
+  logic [63:0] residue_word  [NUM_CHANNELS];
+  logic [7:0]  release_word  [NUM_CHANNELS];
 
   logic [10:0] look_pointer;
   logic        look_idle;
@@ -218,41 +214,29 @@ module gfpm_rd_ctrl #(
   // A response that ends inside a frame always ends in the last fetched word.
   assign last_count = written_words[3] ? 4'd8 : partial_slots[3] ? partial_count : 4'd0;
 
-  // One gate per channel, open on a clear or a request of the channel.
-  //
   // A channel already in idle keeps its idle phase through a core reset or a
   // flush, so its idle frames stay whole. Its pointer restarts at 0
   // regardless, which can leave later responses starting in mid-word. The
   // read side's own reset clears the phase, which gives it a value at
   // power-up.
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_read_state
-    logic state_request;
-    logic state_enable;
-    logic state_clk;
-
-    assign state_request = req_valid && req_channel == 4'(c);
-    assign state_enable  = clear || state_request;
-
-    gfpm_clk_gate u_gate (
-      .clk         (clk_quarter),
-      .enable      (state_enable),
-      .test_enable (test_enable),
-      .gated_clk   (state_clk)
-    );
-
-    always_ff @(posedge state_clk) begin
-      if (clear) begin
+  always_ff @(posedge clk_quarter) begin
+    if (clear) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
         read_pointer[c]  <= '0;
         residue_count[c] <= '0;
         in_idle[c]       <= 1'b1;
         if (quarter_reset || !in_idle[c]) begin
           idle_phase[c] <= '0;
         end
-      end else begin
-        read_pointer[c]  <= next_pointer;
-        in_idle[c]       <= next_idle;
-        idle_phase[c]    <= next_phase;
-        residue_count[c] <= last_count;
+      end
+    end else if (look_active) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        if (req_channel == 4'(c)) begin
+          read_pointer[c]  <= next_pointer;
+          in_idle[c]       <= next_idle;
+          idle_phase[c]    <= next_phase;
+          residue_count[c] <= last_count;
+        end
       end
     end
   end
@@ -386,21 +370,11 @@ module gfpm_rd_ctrl #(
   assign read_update    = plan_read.valid && plan_read.active;
   assign release_update = plan_read.valid && plan_read.release_ok && !clear;
 
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_residue
-    logic residue_write;
-    logic residue_clk;
-
-    assign residue_write = read_update && plan_read.channel == 4'(c);
-
-    gfpm_clk_gate u_gate (
-      .clk         (clk_quarter),
-      .enable      (residue_write),
-      .test_enable (test_enable),
-      .gated_clk   (residue_clk)
-    );
-
-    always_ff @(posedge residue_clk) begin
-      residue_word[c] <= fetched_word[3];
+  always_ff @(posedge clk_quarter) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (read_update && plan_read.channel == 4'(c)) begin
+        residue_word[c] <= fetched_word[3];
+      end
     end
   end
 
