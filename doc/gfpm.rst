@@ -975,21 +975,23 @@ u_sb_builder context, per channel           clk_core     312    12     reset, re
 u_regs counters, per counter                clk_half     1,568  49     reset, clear or event of the counter   0-1.4%
 u_regs channel configuration                clk_half     168    12     reset or write of the channel word     0-0.3%
 u_pkt_intake beat store, per entry          clk_half     552    4      accepted beat into the entry           5.8%
-u_rd_ctrl residue word, per channel         clk_quarter  672    12     read of the channel                    8.0-8.1%
-u_rd_ctrl read state, per channel           clk_quarter  216    12     clear or request of the channel        8.3-8.5%
 ==========================================  ===========  =====  =====  =====================================  ==========
 
-That is 8,873 of the 13,442 flops behind 131 gates in the RTL, one for each
+That is 7,985 of the 13,442 flops behind 107 gates in the RTL, one for each
 channel, macro or counter, and one for the commit registers of all channels.
+The plan first gated the read side's residue words and read state as well
+(888 clk_quarter flops behind 24 gates, load shares 8.0 to 8.5%). Their idle
+edges save at most 0.3 mW, while their copies loaded clk_quarter's east and
+north trees, which ended at 420.1 ps at the tree stage of run G6 against
+408.1 ps for release 1.2 read the same way (record C8), and took the core
+tree's root delay up with them. They keep their muxes.
 The placer puts each commit register bit beside the same bit of the other
 channels, and with a gate for each channel the tree stage gave 321 copies for
-804 registers (record C8). Five groups keep a mux inside their gate, for loads
+804 registers (record C8). Four groups keep a mux inside their gate, for loads
 that their gate's enable does not decide: the committed state on loop_commit,
 the CRC and flags of a superblock context on an accepted block (a reset or
 restart clears the count alone), the two bytes of a channel's configuration on
-their write strobes, the idle phase of a read state, which a clear leaves
-alone while the channel is in idle and the read side's own reset is not
-asserted (section 6.3), and the commit pointer and partial of each channel,
+their write strobes, and the commit pointer and partial of each channel,
 which load on that channel's commit or popped entry. Groups
 that load on most edges (u_rd_ctrl.fmt_window, u_formatter.odu_rsp_data and
 every pipeline register) keep their muxes or load every edge.
@@ -1040,8 +1042,7 @@ mux on loop_commit.
 
 A synchronous reset or flush that loads a gated register is part of its gate's
 enable, so a reset of one domain alone clears the same registers in the same
-cycle as before. The read state's clear carries the core reset and flush
-(section 6.3), so its gate opens on them as its registers did. The _qpub registers
+cycle as before. The _qpub registers
 are gated with phase 0, which keeps the phase rule of section 2.3, and
 clk_align moves the phase count and so the gate's enable with it. The register
 files' clocks are not gated, because their writes and reads are qualified by
@@ -1050,15 +1051,16 @@ wen and ren.
 The target is a standard-cell power at the workload at least 25% below
 release 1.2's, that is at most 22.24 mW at SS, measured as sign-off's power
 figure less the sixteen register files. On idle edges the gated flops save
-about 8.0 mW of clock pin power and clock-net charge (6.4 mW on clk_core,
-1.4 mW on clk_half and 0.3 mW on clk_quarter), and the removed leaf buffers
+about 7.8 mW of clock pin power and clock-net charge (6.4 mW on clk_core
+and 1.4 mW on clk_half), and the removed leaf buffers
 about 3.0 mW. Each copy costs about 3.9 fJ on an edge that it blocks and 8 fJ
 on one that it passes (5.9 fF of clock pin at 0.63 V and its own internal
 energy, as sign-off counts them), against 7.8 fJ for a leaf buffer. On run
 B21's placement the clusters of 20 registers within 20 um give about 670 to
-750 copies, for an estimated 20.7 to 21.4 mW, and the target holds below
-about 970 copies. The flow prints the copy count, and the muxes removed from
-about 7,000 flops leave the logic area.
+750 copies, for an estimated 20.7 to 21.4 mW with the read side gated and
+about 0.3 mW more without it, and the target holds below about 970 copies.
+The flow prints the copy count, and the muxes removed from most of the gated
+flops leave the logic area.
 
 12 Scan
 =======
