@@ -30,15 +30,18 @@ proc spread {values} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
+proc diameter {pins} {
+  return [expr {max([spread [lmap pin $pins {expr {[lindex $pin 1] + [lindex $pin 2]}}]],
+                    [spread [lmap pin $pins {expr {[lindex $pin 1] - [lindex $pin 2]}}]])}]
+}
+
 # Clusters of at most size pins, no two of them further apart than span,
 # split at the median of the longer side of their box. The largest distance
 # between two pins is the larger spread of x + y and x - y.
 proc split_pins {pins size span} {
   set width    [spread [lmap pin $pins {lindex $pin 1}]]
   set height   [spread [lmap pin $pins {lindex $pin 2}]]
-  set diameter [expr {max([spread [lmap pin $pins {expr {[lindex $pin 1] + [lindex $pin 2]}}]],
-                          [spread [lmap pin $pins {expr {[lindex $pin 1] - [lindex $pin 2]}}]])}]
-  if {[llength $pins] <= $size && $diameter <= $span} {
+  if {[llength $pins] <= $size && [diameter $pins] <= $span} {
     return [list $pins]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
@@ -52,6 +55,48 @@ proc box_centre {pins} {
   set ys [lmap pin $pins {lindex $pin 2}]
   return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
                [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
+}
+
+# A copy that drives a few registers switches some 8 ps before a leaf buffer
+# with twenty: in the tree stage of run B22 the publish gate drove
+# u_wr_ctrl.pub_flush alone in 15.9 ps, against 22.8 ps for the leaf buffer
+# beside it, and that register launched 430 of the 718 cross-ratio pairs
+# over 80 ps. A cluster of fewer than min_size registers joins the nearest
+# cluster of its gate and region that stays within the cluster size and 1.5
+# times the span.
+set min_size 4
+
+proc merge_small {clusters size span min_size} {
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set count [llength $clusters]
+    for {set i 0} {$i < $count} {incr i} {
+      set small [lindex $clusters $i]
+      if {[llength $small] >= $min_size} continue
+      lassign [box_centre $small] x y
+      set best     -1
+      set distance inf
+      for {set j 0} {$j < $count} {incr j} {
+        if {$j == $i} continue
+        set other [lindex $clusters $j]
+        set merged [concat $other $small]
+        if {[llength $merged] > $size || [diameter $merged] > 1.5 * $span} continue
+        lassign [box_centre $other] ox oy
+        set d [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$d < $distance} {
+          set distance $d
+          set best     $j
+        }
+      }
+      if {$best < 0} continue
+      lset clusters $best [concat [lindex $clusters $best] $small]
+      set clusters [lreplace $clusters $i $i]
+      set changed 1
+      break
+    }
+  }
+  return $clusters
 }
 
 set gates {}
@@ -128,7 +173,7 @@ foreach gate $gates {
 
   set clusters {}
   dict for {region pins} $regions {
-    foreach cluster [split_pins $pins $cluster_size $cluster_span] {
+    foreach cluster [merge_small [split_pins $pins $cluster_size $cluster_span] $cluster_size $cluster_span $min_size] {
       lappend clusters [list $region $cluster]
     }
   }

@@ -73,6 +73,12 @@ proc leaf_buffers {root_net {with_gates 0}} {
 
 # Delay buffers between a root net and all its loads but the ones named, one
 # at a time, until the clock's mean arrival at the slow corner reaches target.
+# The last buffer goes in even where it overshoots: the core registers that
+# launch into clk_quarter bind on the early side of the core tree, while its
+# insertion had room. On run B22's placement, three buffers left clk_core
+# 4.4 ps short of its target with 466 cross-ratio pairs over 80 ps and the
+# latest register at 345.7 ps at the tree stage; the fourth gave none over
+# 80 ps and 360.9 ps (release 1.2's tree stage read the same way: 364.8 ps).
 proc delay_tree {net clock target keep} {
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -87,7 +93,7 @@ proc delay_tree {net clock target keep} {
   set count  0
   set before [mean_clock_arrival $clock slow]
   set step   0
-  while {$target - $before > $step / 2 && $count < 16} {
+  while {$target - $before > 0 && $count < 16} {
     insert_buffer -buffer_cell $::env(CTS_BUFFERS) -load_pins $loads -location $location \
         -buffer_name ${clock}_delay_buffer -net_name ${clock}_delay
     set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
@@ -279,11 +285,19 @@ proc pin_load {key} {
   return $::pin_loads($key)
 }
 
-# Clusters of loads {iterm x y load} within the limit, split at the median of
-# the longer side of their box
-proc split_loads {loads limit} {
-  set total [tcl::mathop::+ {*}[lmap load $loads {lindex $load 3}]]
-  if {$total <= $limit || [llength $loads] == 1} {
+# Clusters of loads {iterm x y load} within the limit. The loads are cut into
+# as few clusters as the limit allows, each bisection along the longer side of
+# their box at the point that gives each side its share of the pin load. A cut
+# at the median count left one cluster with the copies (5.9 fF each) and the
+# other with leaf buffers (2.3 fF): in the tree stage of run B22
+# clkbuf_1_0_0_clk_core_root_tap_north_split_2_2 drove 40.0 fF in 50.7 ps and
+# its sibling 29.1 fF in 30.8 ps, which spread clk_core by 20 ps.
+proc load_sum {loads} {
+  return [tcl::mathop::+ {*}[lmap load $loads {lindex $load 3}]]
+}
+
+proc split_even {loads count} {
+  if {$count <= 1 || [llength $loads] == 1} {
     return [list $loads]
   }
   set xs [lmap load $loads {lindex $load 1}]
@@ -291,9 +305,28 @@ proc split_loads {loads limit} {
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
-  set half   [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 $half-1] $limit] \
-                 [split_loads [lrange $sorted $half end] $limit]]
+  set first  [expr {$count / 2}]
+  set share  [expr {[load_sum $loads] * $first / double($count)}]
+  set sum    0.0
+  set cut    1
+  set best   inf
+  for {set i 0} {$i < [llength $sorted] - 1} {incr i} {
+    set sum [expr {$sum + [lindex $sorted $i 3]}]
+    if {abs($sum - $share) < $best} {
+      set best [expr {abs($sum - $share)}]
+      set cut  [expr {$i + 1}]
+    }
+  }
+  return [concat [split_even [lrange $sorted 0 $cut-1] $first] \
+                 [split_even [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+proc split_loads {loads limit} {
+  set total [load_sum $loads]
+  if {$total <= $limit || [llength $loads] == 1} {
+    return [list $loads]
+  }
+  return [split_even $loads [expr {int(ceil($total / $limit))}]]
 }
 
 proc centre {group} {

@@ -52,6 +52,16 @@ foreach buffer {u_clkgen.u_half_buf.u_cell u_clkgen.u_quarter_buf.u_cell} {
   $clock disconnect
 }
 
+# A cell swapped in place can overlap its neighbour: in run B22 the divider
+# flops u_clkgen.quarter_q and half_q, both DFFHQNx2 after the swap, overlapped,
+# and once locked they stayed so until check_placement stopped the hold step.
+# The swapped cells are legalized before the lock.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
 # The tree builder moves each root driver to the middle of its sinks, which
 # left the quarter mux's NAND pair 100 um apart. The clock generator cells
 # are locked where the placer put them, beside the clock pins.
