@@ -24,6 +24,11 @@ committed, and its slack is the tree stage's worst over every clock with both
 corners loaded. Record C8 gives run G2 in the same way (``make cts`` of commit
 09e1bac on 8 threads) with its probes G3 and G4, and runs G5 and G6 of its
 tree stage alone on G2's placement (G6 is the flow of the record's commit).
+Record C9 gives run B22, ``make signoff`` of commit 2241213 on 8 threads in a
+clean clone, which stopped in the hold step after the tree, and trials G8 and
+G9, ``make cts`` on 3 threads on copies of B22's placement; their slack is
+the worst after the tree's setup repair, and the hold column is empty since
+the hold step did not finish.
 
 The table below lists every run that decided something.
 
@@ -69,6 +74,9 @@ P3    power   12           n/a          n/a           n/a        n/a       n/a  
 C7    cts     12           -0.5         n/a           +3.8       n/a       n/a      n/a         c7_clock_gates.rst
 C8    cts     12           -0.8         n/a           -20.7      n/a       n/a      n/a         c8_gated_tree.rst
 G6    cts     12           -6.3         n/a           -21.6      n/a       n/a      n/a         c8_gated_tree.rst
+B22   cts     12           +1.2         n/a           n/a        n/a       n/a      n/a         c9_narrowed_gating.rst
+G8    cts     12           +2.0         n/a           n/a        n/a       n/a      n/a         c9_narrowed_gating.rst
+G9    cts     12           +2.0         n/a           n/a        n/a       n/a      n/a         c9_narrowed_gating.rst
 ====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
 The picture ``routed_b21.png`` shows run B21, release 1.2, whose cells are
