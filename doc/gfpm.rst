@@ -843,8 +843,12 @@ tap.
 The tree builder's own repair of the root nets had run them across the band,
 and in run B13 the taps behind them came out 55 to 90 ps later after routing
 than at the tree stage (record C4). The regions of one clock are brought to the
-mean arrival of its latest region by delay buffers ahead of the taps, and the
-clk_core root is then delayed to the mean of the two divided clocks. A
+mean arrival of its latest region by delay buffers ahead of the taps (a
+buffer goes in where the shortfall exceeds 0.6 of a buffer's step), and the
+clk_core root is then delayed until its mean reaches the mean of the two
+divided clocks, the last buffer going in even where it overshoots, since the
+core registers that launch into clk_quarter bind on the early side of the
+core tree (record C9). A
 register whose clock driver stands more than 40 um away moves to the nearest
 leaf buffer of its region, and each register file clock pin gets a buffer of
 its own at the pin, fed from the input of the nearest leaf buffer of the pin's
@@ -1004,8 +1008,11 @@ the flow stops on a gate whose enable is tied instead of removing it.
 
 The gates stand in the tree at the leaf level. Before the tree is built, the
 flow splits the registers of each RTL gate into clusters of at most 20 within
-20 um inside one region (section 10) and gives each cluster a copy of the
-gate at its centre, with the same enable. The copies are then taken off their
+20 um inside one region (section 10), joins each cluster of fewer than four
+registers to the nearest cluster of its gate and region that stays within 20
+registers and 30 um (a copy that drives one register switches some 8 ps
+before a leaf buffer, record C9), and gives each cluster a copy of the gate at
+its centre, with the same enable. The copies are then taken off their
 tap nets, and the builder builds each region's tree over its free registers
 alone, so that its leaf clusters stay as dense as without gates. Once the tree
 is built, each copy joins the input net of the nearest of its tap's deepest
@@ -1024,7 +1031,8 @@ carries about 2.5 pF, and the slowed parent nets would take clk_core past its
 350 ps limit. After the move, each tree buffer that drives gate copies and
 more pin load than 16 leaf buffer inputs (45.3 fF) is therefore split into
 copies of itself at the same level, each driving one cluster of its loads,
-and the parents of split buffers are checked in turn, so every register keeps
+as few clusters as the limit allows, cut where each gets its share of the pin
+load (record C9), and the parents of split buffers are checked in turn, so every register keeps
 its number of stages below its tap (record C7). The region balance and the
 core root delay follow as before. The enable
 net of each RTL gate is buffered as a signal net.
