@@ -17,21 +17,22 @@ plan is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 **The head is not signed off.** It holds release 2.0 in progress: the same
-function, ports, outline and targets as release 1.2, with 8,873 of the
-13,442 flops behind 131 clock gates in the RTL (specification, section 11.1,
+function, ports, outline and targets as release 1.2, with 7,985 of the
+13,442 flops behind 107 clock gates in the RTL (specification, section 11.1,
 planned from the power split and load shares of record P3 and reviewed in
-rows I23 to I26). On the head's RTL, sign-off's lock, design, bench,
-coverage and mutant checks pass (`signoff run --only
-lock,design,bench,coverage,mutants`: 26 of 30 and 19 of 20 mutants caught,
-against bars of 26 and 14, survivors in row I27), and so do the counter
-saturation bench and the four-state reset test on the RTL and on the
-synthesized netlist. Synthesis gives 61,270 standard cells against release
-1.2's 73,486, and 10.7% less standard-cell area. The gated clock tree has been
-built to the tree stage only (records C7 and C8, run G6), where its
-estimates miss the insertion limits and the cross-ratio skew, so
-no routed run, power figure or `make signoff` of the head exists yet. These
-items stand in `signoff/pending`. Release 1.2 below is the released block,
-and its commit 4446327 builds as it did.
+rows I23 to I26; the read side's 24 gates were taken out again at commit
+2241213, record C9). On the RTL of commit 2241213 (the head's), sign-off's
+design, bench, coverage and mutant checks pass (`signoff run --only
+design,bench,coverage,mutants`: 27 of 30 and 19 of 20 mutants caught, against
+bars of 26 and 14; lines 99.8%, branches 98.9%), and so did the counter
+saturation bench and the four-state reset test on the RTL of commit 09e1bac.
+The gated clock tree meets every clock limit at the tree stage on placement
+parasitics in trial G9 (record C9: clk_core up to 360.9 ps, clk_quarter up to
+405.8 ps, no cross-ratio pair over 80 ps, worst +76.3 ps), but no routed run
+or power figure of the gated design exists yet: run B22 stopped in the hold
+step on an overlap that commit a3c2839 removes. These items stand in
+`signoff/pending`. Release 1.2 below is the released block, and its commit
+4446327 builds as it did.
 
 **Release 1.2 is run B21 at commit 4446327, and it is signed off.** `make
 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran in a fresh clone of that
@@ -70,7 +71,9 @@ the scan_clk spread above, and release 1.0 run B11
 
 ### RTL freeze
 
-The RTL is frozen at commit 745f2ab (`rtl/` has not changed since). The freeze
+The RTL was frozen at commit 745f2ab for releases 1.0 to 1.2. It changed
+after the freeze only for the clock gates of release 2.0 (commits 94444b9 to
+2241213), for the reason given by the power split of record P3. The freeze
 fixes the outline derived in section 9.1 of the specification from 56%
 utilization and 1.6:1: die 206.187 x 130.367 um (26,880 um2), core 202.122 x
 126.090 um. Later RTL changes need a reason from a report, a review or a
