@@ -658,18 +658,20 @@ that led to it.
        test.
    * - I27
      - Surviving mutants of the gated RTL in sign-off's draw at commit
-       09e1bac (26 of 30 caught over all modules, 19 of 20 in control logic,
-       against bars of 26 and 14). In the new logic: mutant 21 holds
+       2241213 (27 of 30 caught over all modules, 19 of 20 in control logic,
+       against bars of 26 and 14; at commit 09e1bac, with the read side also
+       gated, 26 of 30 and 19 of 20). In the new logic: mutant 21 holds
        write_apply at 1 in channel 5's configuration gate, which shows only
        when the last write before a clk_half reset went to CH_CFG 5 and the
-       word is read back before another write; mutant 105 inverts the clear
-       of channel 11's third counter, which then never passes 2, and shows
-       only after such events on channel 11 and a counter read; mutant 5
-       inverts bit 2 of a residue count's clear value, which no output can
-       show, because the count is read only out of idle and the next
-       request writes it. In unchanged logic: mutant 23 is row I16's, and
-       mutant 29 inverts bit 1 of the framer's frame_out default, which was
-       not analysed.
+       word is read back before another write; mutant 106 inverts the clear
+       of channel 11's third counter, which then loads only the events of
+       the cycle and shows only after events on channel 11 and a counter
+       read. In unchanged logic: mutant 23 is row I16's, and mutant 28
+       inverts bit 1 of the framer's frame_out default at a superblock's
+       end, which leaves count at 2 in idle; by reading, the count is used
+       only with in_frame or skipping set, and the prep_start that sets
+       either writes count to 0, so no output can show it (not proved).
+       The read side's mutant 5 of commit 09e1bac went with its gates.
      - none
      - The testbench is locked, so no test was added. The runs disable
        (configuration read back after a reset) and frames (oversize drops)

@@ -205,7 +205,13 @@ proc driver_of {net} {
   return [lindex $drivers 0]
 }
 
-# Backward: every cell met is a candidate, every flop met is a divider.
+# Backward: every cell met is a candidate, every flop met is a divider. An
+# integrated clock gate is followed through its clock input alone: its enable
+# and test enable come from logic.
+proc is_clock_gate {inst} {
+  set cell [$inst liberty_cell]
+  return [expr {$cell ne "NULL" && [string match ICG* [get_name $cell]]}]
+}
 set queue {}
 foreach pin $sinks { lappend queue [$pin net] }
 set candidates {}
@@ -230,7 +236,9 @@ while {[llength $queue]} {
   if {[info exists is_candidate($inst)]} continue
   set is_candidate($inst) 1
   lappend candidates $inst
+  set gate [is_clock_gate $inst]
   foreach pin [inst_pins $inst] {
+    if {$gate && [get_name [$pin port]] ne "CLK"} continue
     if {[$pin is_load] && [$pin net] ne "NULL"} { lappend queue [$pin net] }
   }
 }
@@ -263,7 +271,7 @@ while {[llength $queue]} {
     set inst [$pin instance]
     if {[info exists is_sink($pin)]} continue
     if {[info exists is_candidate($inst)]} {
-      set class($inst) tree
+      set class($inst) [expr {[is_clock_gate $inst] ? "gate" : "tree"}]
       foreach out [inst_pins $inst] {
         if {[$out is_driver] && [$out net] ne "NULL"} { lappend queue [$out net] }
       }
@@ -323,7 +331,7 @@ proc root_of {net} {
     set inst [$driver instance]
     if {$::class($inst) eq "divider"} {
       regsub {\$.*$} $::inst_name($inst) {} root
-    } elseif {$::class($inst) eq "tree"} {
+    } elseif {$::class($inst) in {tree gate}} {
       set best ""
       set best_density -1
       foreach pin [inst_pins $inst] {
@@ -500,11 +508,11 @@ foreach inst $leaves {
 # Tree cells and dummy loads by domain: the net a tree cell drives, the net a
 # dummy load hangs on.
 foreach inst $leaves {
-  if {$class($inst) ni {tree dummy}} continue
+  if {$class($inst) ni {tree gate dummy}} continue
   set net ""
   foreach pin [inst_pins $inst] {
     if {[$pin net] eq "NULL"} continue
-    if {($class($inst) eq "tree" && [$pin is_driver]) || ($class($inst) eq "dummy" && [info exists is_clock_net([$pin net])])} { set net [$pin net] }
+    if {($class($inst) in {tree gate} && [$pin is_driver]) || ($class($inst) eq "dummy" && [info exists is_clock_net([$pin net])])} { set net [$pin net] }
   }
   set domain $domain_of_root([root_of $net])
   add tree_by_domain($domain) [expr {[lindex $power($inst) 0] + [lindex $power($inst) 2]}] 0.0
@@ -556,16 +564,16 @@ proc line {args} { lappend ::lines [join $args ""] }
 
 lassign $by_class(macro) m_int m_sw m_leak m_tot
 set tree_parts {}
-foreach kind {tree divider select dummy} {
+foreach kind {tree gate divider select dummy} {
   if {![info exists by_class($kind)]} { set by_class($kind) {0.0 0.0 0.0 0.0}; set count($kind) 0 }
 }
 lassign $flop_sum fl_clk fl_other fl_sw fl_leak fl_charge
 lassign $divider_sum dv_clk dv_other dv_sw dv_leak dv_charge
 lassign $by_class(logic) lg_int lg_sw lg_leak lg_tot
-set clock_internal [expr {[lindex $by_class(tree) 0] + [lindex $by_class(divider) 0] + [lindex $by_class(select) 0] + [lindex $by_class(dummy) 0]}]
-set clock_leak [expr {[lindex $by_class(tree) 2] + [lindex $by_class(divider) 2] + [lindex $by_class(select) 2] + [lindex $by_class(dummy) 2]}]
+set clock_internal [expr {[lindex $by_class(tree) 0] + [lindex $by_class(gate) 0] + [lindex $by_class(divider) 0] + [lindex $by_class(select) 0] + [lindex $by_class(dummy) 0]}]
+set clock_leak [expr {[lindex $by_class(tree) 2] + [lindex $by_class(gate) 2] + [lindex $by_class(divider) 2] + [lindex $by_class(select) 2] + [lindex $by_class(dummy) 2]}]
 set clock_sw [expr {$net_sw(wire) + $net_sw(flop_pins) + $net_sw(macro_pins) + $net_sw(tree_pins)}]
-set clock_cells_sw [expr {[lindex $by_class(tree) 1] + [lindex $by_class(divider) 1] + [lindex $by_class(select) 1] + [lindex $by_class(dummy) 1]}]
+set clock_cells_sw [expr {[lindex $by_class(tree) 1] + [lindex $by_class(gate) 1] + [lindex $by_class(divider) 1] + [lindex $by_class(select) 1] + [lindex $by_class(dummy) 1]}]
 set clock_total [expr {$clock_internal + $clock_leak + $clock_sw}]
 set other_seq [expr {$fl_other + $fl_sw}]
 set comb [expr {$lg_int + $lg_sw}]
@@ -573,7 +581,7 @@ set leak6 [expr {$fl_leak + $lg_leak}]
 set parts_total [expr {$m_tot + $clock_total + $fl_clk + $other_seq + $comb + $leak6}]
 
 line "Power split of [file tail $odb_file] with [file tail $spef] and [file tail $activity] (mW, at the annotated workload)"
-line "instances: $count(macro) macro, [llength $flops] flop ($count(divider) of them dividers), $count(tree) tree, $count(select) select, $count(dummy) dummy load, $count(logic) logic, $count(physical) physical"
+line "instances: $count(macro) macro, [llength $flops] flop ($count(divider) of them dividers), $count(tree) tree, $count(gate) clock gate, $count(select) select, $count(dummy) dummy load, $count(logic) logic, $count(physical) physical"
 line "pins annotated by the activity file: $annotated, not: $unannotated"
 set text {}
 foreach root [lsort [array names sinks_of_root]] {
@@ -588,6 +596,8 @@ line [format "%-66s %9s" "      internal / output switching / leakage" "[f $m_in
 line [format "%-66s %9s %7s" "(2) clock network" [f $clock_total] [pct $clock_total $total]]
 line [format "%-66s %9s" "    tree cells ($count(tree)): internal" [f [lindex $by_class(tree) 0]]]
 line [format "%-66s %9s" "    tree cells: leakage" [f [lindex $by_class(tree) 2]]]
+line [format "%-66s %9s" "    clock gates ($count(gate)): internal" [f [lindex $by_class(gate) 0]]]
+line [format "%-66s %9s" "    clock gates: leakage" [f [lindex $by_class(gate) 2]]]
 line [format "%-66s %9s" "    dummy loads ($count(dummy)): internal" [f [lindex $by_class(dummy) 0]]]
 line [format "%-66s %9s" "    dummy loads: leakage" [f [lindex $by_class(dummy) 2]]]
 line [format "%-66s %9s" "    divider flops ($count(divider)): internal (clock pin [f $dv_clk] mW)" [f [lindex $by_class(divider) 0]]]
@@ -622,7 +632,7 @@ foreach domain [lsort [array names macro_pins_by_domain]] {
   line [format "%-22s %6s %10s %10s" "$domain macro pins" [expr {int($n)}] "-" [f $charge]]
 }
 line ""
-line "Clock network by domain of the net (mW): tree and dummy cells' internal+leakage, clock-net switching"
+line "Clock network by domain of the net (mW): tree, gate and dummy cells' internal+leakage, clock-net switching"
 line [format "%-22s %6s %10s %10s %10s" "domain" "cells" "cells" "nets" "sum"]
 foreach domain [lsort [array names tree_by_domain]] {
   lassign $tree_by_domain($domain) a b
@@ -640,7 +650,7 @@ foreach row [lsort -real -decreasing -index 2 $rows] {
   line [format "%-22s %6d %10s %10s %10s %10s %10s" $unit [expr {int($n)}] [f $a] [f $e] [f $b] [f $c] [f $d]]
 }
 set tree_cells_total [expr {$clock_total - [lindex $by_class(divider) 0] - [lindex $by_class(divider) 2]}]
-line [format "%-22s %6s %10s %s" "(clock network apart)" [expr {$count(tree) + $count(dummy) + $count(select)}] [f $tree_cells_total] "tree, dummy and select cells, all clock-net switching"]
+line [format "%-22s %6s %10s %s" "(clock network apart)" [expr {$count(tree) + $count(gate) + $count(dummy) + $count(select)}] [f $tree_cells_total] "tree, gate, dummy and select cells, all clock-net switching"]
 
 # -----------------------------------------------------------------------------
 # Against the sign-off's own figures
