@@ -158,19 +158,22 @@ What is closed in release 1.2:
 
 What is open at the head (release 2.0 in progress, `signoff/pending`):
 
-- The gated tree at the tree stage (run G6, record C8), on placement
-  parasitics at SS: clk_core 327.2 to 373.9 ps against 350 ps (release 1.2's
-  tree stage read the same way: 364.8 ps, final layout 347.9 ps), clk_quarter
-  up to 420.1 ps against 420 ps, and 113 of 47,052 cross-ratio pairs over
-  80 ps. The copies now join the tree after the builder has built it over
-  the free registers alone, which restored its leaf nets and took clk_quarter
-  7 ps earlier, but they load the nets above the leaves, and the root delay
-  overshoots the divided trees' mean by 5 ps.
-- The copies of the framer's and superblock builder's gates drive about 7
-  registers each, because the placer interleaves the channels bit by bit,
-  and the power target of 22.24 mW is not measured (estimate 22.9 mW).
+- The gated tree has figures at the tree stage only, on placement parasitics
+  at SS (trial G9 on run B22's placement, record C9, the flow of commit
+  a3c2839): clk_core 321.6 to 360.9 ps, clk_half 309.0 to 347.3 ps,
+  clk_quarter 384.0 to 405.8 ps and no cross-ratio pair over 80 ps (worst
+  +76.3 ps). Release 1.2's tree stage read the same way gave clk_core up to
+  364.8 ps and a worst pair of +64.6 ps, which became 347.9 and 78.3 ps on
+  its final layout, so the routed cross-ratio figure may exceed 80 ps.
+- The power target of 22.24 mW is not measured (estimate 22.9 mW from run
+  G6's copies; G9 has 731 copies).
 - No routed run, repair, scan shift on a gated netlist, sign-off
-  equivalence or gate-level simulation of the gated design has been run.
+  equivalence or gate-level simulation of the head's gated design has been
+  run. On the gated database of trial G6 (tree stage, read as a final
+  netlist by `signoff run --only structure,equiv,rtl,gatesim` with a variant
+  of its own) sign-off's structure, equiv, rtl and gatesim checks passed,
+  which shows the kit's clock gate through those checks but is not a
+  sign-off of any release.
 
 What is open in release 1.2 (no sign-off item or own target was pending;
 these are weaknesses of the design and its checks, listed for hand-off):
