@@ -666,7 +666,10 @@ that led to it.
        word is read back before another write; mutant 106 inverts the clear
        of channel 11's third counter, which then loads only the events of
        the cycle and shows only after events on channel 11 and a counter
-       read. In unchanged logic: mutant 23 is row I16's, and mutant 28
+       read; the counter saturation bench fails on it (CNT_OVERSIZE[11]
+       reads 0 after a deposit of FFFFFFD1, run by hand on the mutated RTL),
+       but sign-off's mutant check does not run that bench. In unchanged
+       logic: mutant 23 is row I16's, and mutant 28
        inverts bit 1 of the framer's frame_out default at a superblock's
        end, which leaves count at 2 in idle; by reading, the count is used
        only with in_frame or skipping set, and the prep_start that sets
