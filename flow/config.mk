@@ -54,9 +54,12 @@ export SYNTH_ARGS     = -noabc
 # Floorplan
 # -----------------------------------------------------------------------------
 
-export CORE_UTILIZATION  = 56
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN       = 2
+# The outline of specification section 9.1, sized at 56% utilization and
+# 1.6:1 from the netlist of the RTL freeze and fixed since then. Derived from
+# the netlist at each run, it shrank to 201.286 x 127.304 um with the gated RTL
+# (run B23), off the bump points that sign-off's IR check feeds.
+export DIE_AREA  = 0 0 206.187 130.367
+export CORE_AREA = 2.052 2.16 204.174 128.25
 
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl

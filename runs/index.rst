@@ -29,6 +29,9 @@ clean clone, which stopped in the hold step after the tree, and trials G8 and
 G9, ``make cts`` on 3 threads on copies of B22's placement; their slack is
 the worst after the tree's setup repair, and the hold column is empty since
 the hold step did not finish.
+Run B23 is ``make signoff`` of commit a3c2839 on 12 threads in a clean clone;
+it gives sign-off's figures, and trials G10 to G13 are ``make cts`` on 3
+threads on copies of its placement (record B23).
 
 The table below lists every run that decided something.
 
@@ -77,6 +80,11 @@ G6    cts     12           -6.3         n/a           -21.6      n/a       n/a  
 B22   cts     12           +1.2         n/a           n/a        n/a       n/a      n/a         c9_narrowed_gating.rst
 G8    cts     12           +2.0         n/a           n/a        n/a       n/a      n/a         c9_narrowed_gating.rst
 G9    cts     12           +2.0         n/a           n/a        n/a       n/a      n/a         c9_narrowed_gating.rst
+B23   final   12           +25.5        0             +5.4 FF    0         1        11,583      b23_gated_routed.rst
+G10   cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b23_gated_routed.rst
+G11   cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b23_gated_routed.rst
+G12   cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b23_gated_routed.rst
+G13   cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b23_gated_routed.rst
 ====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
 The picture ``routed_b21.png`` shows run B21, release 1.2, whose cells are

@@ -61,14 +61,34 @@ foreach inst [$floorplan getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-set target [setting CORE_UTILIZATION]
 
-# The core is sized from the synthesized netlist. The scan flops swapped in
-# afterwards add four to five points.
-if {$utilization >= $target - 1.0 && $utilization <= $target + 5.0} {
-  pass [format "floorplan utilization %.1f%% against a target of %s%%" $utilization $target]
+# The outline of section 9.1 was sized at 56% from the netlist of the RTL
+# freeze and is fixed since then, so a netlist of another size keeps it and
+# only has to fit in it, at most five points above that sizing.
+if {$utilization <= 61.0} {
+  pass [format "floorplan utilization %.1f%%, at most 61%% in the fixed outline" $utilization]
 } else {
-  fail [format "floorplan utilization %.1f%% is not near the target of %s%%" $utilization $target]
+  fail [format "floorplan utilization %.1f%% is over 61%% in the fixed outline" $utilization]
+}
+
+set frozen_die  {206.187 130.367}
+set frozen_core {2.052 2.160 204.174 128.250}
+set die_box  [$floorplan getDieArea]
+set die_size [list [microns [$die_box dx]] [microns [$die_box dy]]]
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+set outline_ok [expr {[microns [$die_box xMin]] == 0 && [microns [$die_box yMin]] == 0}]
+foreach value $die_size frozen $frozen_die {
+  if {abs($value - $frozen) > 0.0005} { set outline_ok 0 }
+}
+foreach value $core_box frozen $frozen_core {
+  if {abs($value - $frozen) > 0.0005} { set outline_ok 0 }
+}
+if {$outline_ok} {
+  pass [format "die %.3f x %.3f um and core (%.3f, %.3f) to (%.3f, %.3f) um, the outline of section 9.1" \
+      {*}$die_size {*}$core_box]
+} else {
+  fail [format "die %.3f x %.3f um and core (%.3f, %.3f) to (%.3f, %.3f) um, not the outline of section 9.1 (die %s um, core %s um)" \
+      {*}$die_size {*}$core_box [join $frozen_die " x "] $frozen_core]
 }
 
 # -----------------------------------------------------------------------------
@@ -100,11 +120,10 @@ puts [format "placed utilization %.1f%% with taps" [expr {100.0 * $placed_area /
 # -----------------------------------------------------------------------------
 
 set aspect [expr {$core_width / $core_height}]
-set planned_aspect [expr {1.0 / [setting CORE_ASPECT_RATIO]}]
-if {[near $planned_aspect 1.6 0.001] && [near $aspect 1.6 0.02]} {
+if {[near $aspect 1.6 0.02]} {
   pass [format "core aspect %.3f:1, wider than tall" $aspect]
 } else {
-  fail [format "core aspect %.3f:1 (setting %.3f:1), planned 1.6:1" $aspect $planned_aspect]
+  fail [format "core aspect %.3f:1, planned 1.6:1" $aspect]
 }
 
 # -----------------------------------------------------------------------------

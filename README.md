@@ -21,18 +21,24 @@ function, ports, outline and targets as release 1.2, with 7,985 of the
 13,442 flops behind 107 clock gates in the RTL (specification, section 11.1,
 planned from the power split and load shares of record P3 and reviewed in
 rows I23 to I26; the read side's 24 gates were taken out again at commit
-2241213, record C9). On the RTL of commit 2241213 (the head's), sign-off's
-design, bench, coverage and mutant checks pass (`signoff run --only
-design,bench,coverage,mutants`: 27 of 30 and 19 of 20 mutants caught, against
-bars of 26 and 14; lines 99.8%, branches 98.9%), and so did the counter
-saturation bench and the four-state reset test on the RTL of commit 09e1bac.
-The gated clock tree meets every clock limit at the tree stage on placement
-parasitics in trial G9 (record C9: clk_core up to 360.9 ps, clk_quarter up to
-405.8 ps, no cross-ratio pair over 80 ps, worst +76.3 ps), but no routed run
-or power figure of the gated design exists yet: run B22 stopped in the hold
-step on an overlap that commit a3c2839 removes. These items stand in
-`signoff/pending`. Release 1.2 below is the released block, and its commit
-4446327 builds as it did.
+2241213, record C9). Its best routed run is B23 (`make signoff` of commit
+a3c2839 in a fresh clone, record
+[runs/b23_gated_routed.rst](runs/b23_gated_routed.rst)), which is not a
+release: `SIGNOFF FAIL gfpm (not signed off): 26 passed; failed: ir, drc`,
+and the project's clock report failed on clk_core's insertion at SS (361.8
+ps against 350 ps). Everything else held in B23: setup and hold in both
+modes at SS, TT and FF, the other clocks' insertion and skew, scan_clk over
+all sinks in shift mode (50.8 ps at SS), every cross-ratio pair within 80 ps
+(worst 68.2 ps at SS), SLVT share 8.26%, bench, coverage, 27 of 30 and 19 of
+20 mutants, gatesim, equiv, rtl, scan shift, the four-state reset and
+counter saturation benches. Standard-cell power at the workload is 22.56 mW
+against release 1.2's 29.66 mW (23.9% less; the specification's target is
+25%, 22.24 mW). The ir failure came from a flow defect that B23 exposed: the
+floorplan sized the die from the smaller gated netlist (201.286 x 127.304
+um), off the outline of section 9.1 and its bump points. The head sets the
+outline in `flow/config.mk` and checks it in `make check`; no run of the
+head's flow exists yet. Open items stand in `signoff/pending`. Release 1.2
+below is the released block, and its commit 4446327 builds as it did.
 
 **Release 1.2 is run B21 at commit 4446327, and it is signed off.** `make
 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran in a fresh clone of that
@@ -156,24 +162,24 @@ What is closed in release 1.2:
   power, grid, ir, macros, placement, sdc and constraint checks on the routed
   database.
 
-What is open at the head (release 2.0 in progress, `signoff/pending`):
+What is open at the head (release 2.0 in progress, `signoff/pending`;
+figures from run B23 at commit a3c2839):
 
-- The gated tree has figures at the tree stage only, on placement parasitics
-  at SS (trial G9 on run B22's placement, record C9, the flow of commit
-  a3c2839): clk_core 321.6 to 360.9 ps, clk_half 309.0 to 347.3 ps,
-  clk_quarter 384.0 to 405.8 ps and no cross-ratio pair over 80 ps (worst
-  +76.3 ps). Release 1.2's tree stage read the same way gave clk_core up to
-  364.8 ps and a worst pair of +64.6 ps, which became 347.9 and 78.3 ps on
-  its final layout, so the routed cross-ratio figure may exceed 80 ps.
-- The power target of 22.24 mW is not measured (estimate 22.9 mW from run
-  G6's copies; G9 has 731 copies).
-- No routed run, repair, scan shift on a gated netlist, sign-off
-  equivalence or gate-level simulation of the head's gated design has been
-  run. On the gated database of trial G6 (tree stage, read as a final
-  netlist by `signoff run --only structure,equiv,rtl,gatesim` with a variant
-  of its own) sign-off's structure, equiv, rtl and gatesim checks passed,
-  which shows the kit's clock gate through those checks but is not a
-  sign-off of any release.
+- clk_core's insertion at SS: 320.5 to 361.8 ps against 350 ps. The core
+  tree's skew is 41.3 ps (release 1.2: 30.9 ps), set mostly by the wires from
+  a level-1 branch buffer to the split copies of the level below (30.2 to
+  32.4 ps), and a root delay step of about 13 ps cannot meet this limit and
+  the cross-ratio limit together. Tree-stage probes G10 to G13 (tighter
+  split limits, split copies moved) did not bring the latest register under
+  350 ps.
+- Standard-cell power 22.56 mW against the 25% target of 22.24 mW. The 731
+  gate copies (ICGx8DC, 5.9 fF clock pin) cost 1.88 mW of their own and 1.32
+  mW more charge into tree and gate inputs.
+- Sign-off's ir check could not run on B23's shrunk outline, and its drc
+  check found one V1.S.2 marker, not traced. The outline fix is not run yet.
+- The trees are judged at the tree stage on placement parasitics, and on
+  B23 that estimate matched the routed layout to 1 ps while on release 1.2
+  it was 17 ps late, so a tree-stage figure near a limit decides nothing.
 
 What is open in release 1.2 (no sign-off item or own target was pending;
 these are weaknesses of the design and its checks, listed for hand-off):
