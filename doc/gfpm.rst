@@ -682,7 +682,10 @@ The outline is a rectangle of 1.6:1, wider than tall, sized at 56% utilization
 (standard cells and macros over the core area) from the synthesized netlist
 (73,502 cells without clock gates, 71,250 standard cells after placement). The
 scan swap after the floorplan (section 12) raises it to 60.2%. The derivation is
-given below. It fixes the outline at RTL freeze.
+given below. It fixes the outline at RTL freeze. The flow sets the die and
+core boxes below directly (flow/config.mk), so a netlist of another size,
+such as the gated one of section 11.1, keeps them; sizing them from the
+netlist at each run shrank the die of run B23 to 201.286 x 127.304 um.
 
 ==============================================  ===========================
 Item                                            Value
