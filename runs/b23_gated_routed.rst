@@ -177,3 +177,25 @@ about a hundred times B23's was not traced. A tighter split limit does not
 reduce the skew, and moving the split copies trades the level-3 wire for
 the copies' own: G12 narrows the skew by 4.6 ps but does not lower the
 latest register, and none of the trials meets 350 ps at this stage.
+
+Two more probes ran on a placement of the head's fixed outline (the flow of
+commit 1cc2b2b with G12's split copy placement, ``make cts`` from synthesis
+on 6 threads, then the tree alone again on 4 threads), with 674 gate copies:
+
+=====  =================================================  ====================  ======  ========
+Trial  Root delay of the core tree                        clk_core (ps)         Worst   Hold
+                                                          min-max (skew)        pair    buffers
+=====  =================================================  ====================  ======  ========
+G14    four buffers (313.1 ps for a target of 304.5)      328.1-361.0 (32.8)    +71.1   9
+G15    three buffers (299.7 ps for 304.5)                 312.9-345.7 (32.8)    +85.9   99
+=====  =================================================  ====================  ======  ========
+
+clk_quarter ended at 402.4 and 402.0 ps, with 33.1 ps of skew. G15 had 31
+cross-ratio pairs over 80 ps, G14 none. On the full outline the core tree's
+skew comes to 32.8 ps, near release 1.2's 30.9 ps, but one root buffer moves
+clk_core by 15.3 ps, and between G15 and G14 no position meets both limits
+even at this stage: 350 ps allows at most 4.3 ps more than G15, and the pairs
+need at least 5.9 ps more. Closing both needs either the core tree's skew
+below about 28 ps or clk_quarter's latest registers earlier, and the next
+run has to show the routed figure, since on B23 the routed tree matched its
+estimate to 1 ps.
