@@ -31,7 +31,9 @@ the worst after the tree's setup repair, and the hold column is empty since
 the hold step did not finish.
 Run B23 is ``make signoff`` of commit a3c2839 on 12 threads in a clean clone;
 it gives sign-off's figures, and trials G10 to G13 are ``make cts`` on 3
-threads on copies of its placement (record B23).
+threads on copies of its placement (record B23); G14 and G15 are ``make
+cts`` on a placement of the fixed outline, and their slack is the hold step's
+after the tree.
 
 The table below lists every run that decided something.
 
@@ -85,6 +87,8 @@ G10   cts     12           n/a          n/a           n/a        n/a       n/a  
 G11   cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b23_gated_routed.rst
 G12   cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b23_gated_routed.rst
 G13   cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b23_gated_routed.rst
+G14   cts     12           -2.9         n/a           -6.8       n/a       n/a      n/a         b23_gated_routed.rst
+G15   cts     12           -1.3         n/a           +3.4       n/a       n/a      n/a         b23_gated_routed.rst
 ====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
 The picture ``routed_b21.png`` shows run B21, release 1.2, whose cells are
