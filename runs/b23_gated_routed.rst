@@ -199,3 +199,13 @@ need at least 5.9 ps more. Closing both needs either the core tree's skew
 below about 28 ps or clk_quarter's latest registers earlier, and the next
 run has to show the routed figure, since on B23 the routed tree matched its
 estimate to 1 ps.
+
+Every core-to-quarter pair over 70 ps in G15 is launched by a register that
+the read side samples: the published registers (pub_commit 956 pairs,
+pub_flush 409, pub_partial 180) and core_reset_q (288). Of the 31 pairs over
+80 ps, 27 come from u_wr_ctrl.pub_flush (315.9 ps). G15's 805 published
+registers lie at 314.4 to 337.9 ps (median 326.8) within clk_core's 312.9 to
+345.7 ps, so about 8 ps more delay on the publish gate's copies and on
+core_reset_q alone would bring G15's worst pair to about 78 ps with the
+latest clk_core register still at about 346 ps at this stage. This was not
+tried: it is the lead for the next run, with the routed figure to decide it.
