@@ -209,3 +209,14 @@ registers lie at 314.4 to 337.9 ps (median 326.8) within clk_core's 312.9 to
 core_reset_q alone would bring G15's worst pair to about 78 ps with the
 latest clk_core register still at about 346 ps at this stage. This was not
 tried: it is the lead for the next run, with the routed figure to decide it.
+
+A last probe, G16, added one BUFx12f delay buffer ahead of each of the
+publish gate's 54 copies and of core_reset_q's clock pin to G15's tree
+(after the core root delay). The published registers moved to 327.5 to
+354.7 ps, 13 to 17 ps later, and became clk_core's latest (354.7 ps); the
+worst core-to-quarter pair fell to +72.1 ps, but the pair
+u_rst_quarter.history[0] to quarter_reset_c came to -80.0 ps (two pairs over
+the limit), and clk_core's earliest register moved 3 ps earlier, since the
+copies' parent nets now carry a 2.3 fF buffer input instead of a 5.9 fF gate
+clock pin. A whole buffer is too long a step here; about half of it would
+meet both limits at this stage, with a few ps of margin.

@@ -89,6 +89,7 @@ G12   cts     12           n/a          n/a           n/a        n/a       n/a  
 G13   cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b23_gated_routed.rst
 G14   cts     12           -2.9         n/a           -6.8       n/a       n/a      n/a         b23_gated_routed.rst
 G15   cts     12           -1.3         n/a           +3.4       n/a       n/a      n/a         b23_gated_routed.rst
+G16   cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b23_gated_routed.rst
 ====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
 The picture ``routed_b21.png`` shows run B21, release 1.2, whose cells are
