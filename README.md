@@ -171,7 +171,10 @@ figures from run B23 at commit a3c2839):
   32.4 ps), and a root delay step of about 13 ps cannot meet this limit and
   the cross-ratio limit together. Tree-stage probes G10 to G13 (tighter
   split limits, split copies moved) did not bring the latest register under
-  350 ps.
+  350 ps. On the fixed outline (G14, G15) the core skew is 32.8 ps at the
+  tree stage, and every cross-ratio pair near the limit is launched by the
+  published registers or core_reset_q, so a delay of about half a buffer on
+  the publish gate's copies is the next step (G16 tried a whole buffer).
 - Standard-cell power 22.56 mW against the 25% target of 22.24 mW. The 731
   gate copies (ICGx8DC, 5.9 fF clock pin) cost 1.88 mW of their own and 1.32
   mW more charge into tree and gate inputs.
