@@ -220,3 +220,16 @@ the limit), and clk_core's earliest register moved 3 ps earlier, since the
 copies' parent nets now carry a 2.3 fF buffer input instead of a 5.9 fF gate
 clock pin. A whole buffer is too long a step here; about half of it would
 meet both limits at this stage, with a few ps of margin.
+
+Probe G17 did the same as G16 with finer steps: on G15's tree, each of the
+publish gate's 54 copies was swapped to the DC variant of the kit's clock
+gate (same footprint and clock pin) that brought its clock output nearest
+8 ps later than the ICGx8DC (28 took ICGx2p67DC, 20 ICGx4DC, 6 kept
+ICGx8DC), and core_reset_q got one delay buffer ahead of its clock pin. At
+the tree stage clk_core came to 312.9 to 350.0 ps, just over its limit, with
+7 pairs over 80 ps (worst +82.1 ps, u_wr_ctrl.pub_partial[264] at 314.4 ps,
+behind a copy that kept its ICGx8DC) and the quarter-to-core pair at
+-74.0 ps. A fixed delay step per copy leaves the early published registers
+early; choosing each copy's variant by the arrival of its registers against
+one target is the refinement not yet tried. G10 to G17 ran in trial clones
+and their code is not in the flow.
