@@ -173,8 +173,11 @@ figures from run B23 at commit a3c2839):
   split limits, split copies moved) did not bring the latest register under
   350 ps. On the fixed outline (G14, G15) the core skew is 32.8 ps at the
   tree stage, and every cross-ratio pair near the limit is launched by the
-  published registers or core_reset_q, so a delay of about half a buffer on
-  the publish gate's copies is the next step (G16 tried a whole buffer).
+  published registers or core_reset_q. A whole delay buffer on the publish
+  gate's copies (G16) overshoots; weaker gate variants for about 8 ps more
+  (G17) gave 350.0 ps and 7 pairs over 80 ps at the tree stage, so the next
+  step is to size each copy by its registers' arrival against one target,
+  then judge the routed figure.
 - Standard-cell power 22.56 mW against the 25% target of 22.24 mW. The 731
   gate copies (ICGx8DC, 5.9 fF clock pin) cost 1.88 mW of their own and 1.32
   mW more charge into tree and gate inputs.
