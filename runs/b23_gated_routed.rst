@@ -231,5 +231,16 @@ the tree stage clk_core came to 312.9 to 350.0 ps, just over its limit, with
 behind a copy that kept its ICGx8DC) and the quarter-to-core pair at
 -74.0 ps. A fixed delay step per copy leaves the early published registers
 early; choosing each copy's variant by the arrival of its registers against
-one target is the refinement not yet tried. G10 to G17 ran in trial clones
+one target is the refinement not yet tried. G10 to G18 ran in trial clones
 and their code is not in the flow.
+
+Probe G18 chose each copy's variant by arrival instead: the target was the
+latest clock output among the publish gate's copies on G15's tree, and each
+copy took the variant nearest that target without passing it by more than
+1 ps (41 took ICGx2p67DC, 6 ICGx4DC, 7 kept ICGx8DC). At the tree stage
+clk_core came to 312.9 to 345.8 ps, within its limit, the published
+registers to 314.4 to 345.8 ps, and 4 pairs exceeded 80 ps (worst +82.1 ps),
+each launched by one of four pub_partial registers at 314.4 to 314.5 ps into
+u_rd_ctrl.lookup; the quarter-to-core pair stayed at -74.0 ps. Why those
+four registers stayed early was not traced. This is the closest the gated
+tree has come to both limits at once, at the tree stage only.

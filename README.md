@@ -175,9 +175,10 @@ figures from run B23 at commit a3c2839):
   tree stage, and every cross-ratio pair near the limit is launched by the
   published registers or core_reset_q. A whole delay buffer on the publish
   gate's copies (G16) overshoots; weaker gate variants for about 8 ps more
-  (G17) gave 350.0 ps and 7 pairs over 80 ps at the tree stage, so the next
-  step is to size each copy by its registers' arrival against one target,
-  then judge the routed figure.
+  (G17) gave 350.0 ps and 7 pairs over 80 ps at the tree stage, and sizing
+  each copy against the latest copy's arrival (G18) gave 345.8 ps with 4
+  pairs over 80 ps (worst 82.1 ps, four pub_partial registers), the closest
+  yet, at the tree stage only; the routed figure has to decide it.
 - Standard-cell power 22.56 mW against the 25% target of 22.24 mW. The 731
   gate copies (ICGx8DC, 5.9 fF clock pin) cost 1.88 mW of their own and 1.32
   mW more charge into tree and gate inputs.
