@@ -231,8 +231,8 @@ the tree stage clk_core came to 312.9 to 350.0 ps, just over its limit, with
 behind a copy that kept its ICGx8DC) and the quarter-to-core pair at
 -74.0 ps. A fixed delay step per copy leaves the early published registers
 early; choosing each copy's variant by the arrival of its registers against
-one target is the refinement not yet tried. G10 to G18 ran in trial clones
-and their code is not in the flow.
+one target is the refinement that G18 below tries. G10 to G18 ran in trial
+clones and their code is not in the flow.
 
 Probe G18 chose each copy's variant by arrival instead: the target was the
 latest clock output among the publish gate's copies on G15's tree, and each
