@@ -848,10 +848,12 @@ and in run B13 the taps behind them came out 55 to 90 ps later after routing
 than at the tree stage (record C4). The regions of one clock are brought to the
 mean arrival of its latest region by delay buffers ahead of the taps (a
 buffer goes in where the shortfall exceeds 0.6 of a buffer's step), and the
-clk_core root is then delayed until its mean reaches the mean of the two
-divided clocks, the last buffer going in even where it overshoots, since the
-core registers that launch into clk_quarter bind on the early side of the
-core tree (record C9). A
+clk_core root is then delayed towards the mean of the two divided clocks,
+a buffer going in while the shortfall exceeds half a buffer's step. The core
+registers that exchange data with clk_quarter bind the cross-ratio pairs on
+the early side of the core tree (record C9), and they are brought later on
+their own (section 11.1), since a root buffer more for their sake took
+clk_core to 361.8 ps in run B23. A
 register whose clock driver stands more than 40 um away moves to the nearest
 leaf buffer of its region, and each register file clock pin gets a buffer of
 its own at the pin, fed from the input of the nearest leaf buffer of the pin's
@@ -1036,9 +1038,30 @@ more pin load than 16 leaf buffer inputs (45.3 fF) is therefore split into
 copies of itself at the same level, each driving one cluster of its loads,
 as few clusters as the limit allows, cut where each gets its share of the pin
 load (record C9), and the parents of split buffers are checked in turn, so every register keeps
-its number of stages below its tap (record C7). The region balance and the
+its number of stages below its tap (record C7). Each split copy stands midway
+between its buffer and its cluster's centre: at the centre, the wires from a
+level-1 buffer to its copies took 30 to 32 ps and spread clk_core to 41.3 ps
+of skew in run B23, and midway gave 32.8 ps on the outline of section 9.1
+(probe G14, tree stage). The region balance and the
 core root delay follow as before. The enable
 net of each RTL gate is buffered as a signal net.
+
+Every core register in the fan-in or fan-out of a clk_quarter register
+(903 of them: the 804 published registers behind the publish gate,
+u_wr_ctrl.release_word, pub_flush, core_reset_q and quarter_reset_c) is then
+brought to at least the latest clk_quarter register less 66 ps (the 80 ps
+limit less 14 ps, the growth of release 1.2's worst pair from its tree stage
+to routing) and no later than clk_core's latest other register, so that the
+insertion limit keeps its room. The publish gate's copies take the DC variant
+of the gate (same footprint and clock pin) whose output lies latest within
+that window; a copy still short gets a tree buffer ahead of its clock pin and
+is sized again. The other registers get a buffer on their leaf net, shared by
+those of the net that need one, and a buffer that takes one of them past the
+ceiling comes out again. In probe G19 (tree stage, SS, placement parasitics)
+this gave clk_core 309.8 to 346.7 ps and no pair over 80 ps, the worst at
++67.7 and -71.6 ps; 96 release_word registers on three leaf nets stayed at 328
+to 331 ps, since a buffer took them past the ceiling. These buffers are
+counted apart from the tree's stages in scripts/gate_tree.tcl.
 
 The ICGx8DC needs its enable 74 ps before its clock edge at SS, and that edge
 arrives one leaf stage (about 23 ps) ahead of its registers' edge, so the

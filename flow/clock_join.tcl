@@ -73,12 +73,13 @@ proc leaf_buffers {root_net {with_gates 0}} {
 
 # Delay buffers between a root net and all its loads but the ones named, one
 # at a time, until the clock's mean arrival at the slow corner reaches target.
-# The last buffer goes in even where it overshoots: the core registers that
-# launch into clk_quarter bind on the early side of the core tree, while its
-# insertion had room. On run B22's placement, three buffers left clk_core
-# 4.4 ps short of its target with 466 cross-ratio pairs over 80 ps and the
-# latest register at 345.7 ps at the tree stage; the fourth gave none over
-# 80 ps and 360.9 ps (release 1.2's tree stage read the same way: 364.8 ps).
+# A buffer goes in while the shortfall exceeds half the last buffer's step.
+# On run B22's placement, three buffers left clk_core 4.4 ps short of its
+# target with 466 cross-ratio pairs over 80 ps and the latest register at
+# 345.7 ps at the tree stage, and a fourth gave none over 80 ps but 360.9 ps,
+# which routing kept (run B23: 361.8 ps). The core registers that exchange
+# data with clk_quarter, which bind the pairs, are brought later on their own
+# below (probe G19), so the root stops short rather than overshoot.
 proc delay_tree {net clock target keep} {
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -93,7 +94,7 @@ proc delay_tree {net clock target keep} {
   set count  0
   set before [mean_clock_arrival $clock slow]
   set step   0
-  while {$target - $before > 0 && $count < 16} {
+  while {$target - $before > $step / 2 && $count < 16} {
     insert_buffer -buffer_cell $::env(CTS_BUFFERS) -load_pins $loads -location $location \
         -buffer_name ${clock}_delay_buffer -net_name ${clock}_delay
     set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
@@ -376,7 +377,13 @@ for {set round 1} {$round <= 4 && [dict size $candidates] > 0} {incr round} {
     foreach group $groups {
       incr index
       if {$index - 1 == $kept} continue
+      # Midway between the buffer and its cluster: at the cluster's centre
+      # the wires from a level-1 buffer to its split copies took 30 to 32 ps
+      # and spread clk_core to 41.3 ps of skew in run B23; midway gave 34.8 ps
+      # on B23's placement (probe G12) and 32.8 ps on the fixed outline (G14).
       lassign [centre $group] x y
+      set x [expr {($x + $inst_x) / 2}]
+      set y [expr {($y + $inst_y) / 2}]
       set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split_${round}_$index]
       $copy setLocation $x $y
       $copy setPlacementStatus PLACED
@@ -821,3 +828,297 @@ foreach clock {clk_core clk_half clk_quarter} {
 
 delay_tree [get_nets -of_objects [get_pins u_clkgen.u_core_mux.u_nand_out/Y]] clk_core \
     [expr {($mean(clk_half) + $mean(clk_quarter)) / 2}] $dividers
+
+
+# -----------------------------------------------------------------------------
+# Core registers that exchange data with clk_quarter
+# -----------------------------------------------------------------------------
+
+# clk_quarter arrives up to 89 ps after clk_core's earliest registers, and
+# the 80 ps cross-ratio limit binds only where a core register exchanges data
+# with a late clk_quarter register. On the fixed outline with three core root
+# delay buffers (probe G15) the published registers lay at 314 to 338 ps,
+# core_reset_q at 322 ps and the latest clk_quarter register at 402 ps, with
+# 31 pairs over 80 ps. Each core register in the fan-in or fan-out of a
+# clk_quarter register is brought to at least the latest clk_quarter register
+# less the limit and a margin of 14 ps (the floor; release 1.2's worst pair
+# read 64.6 ps at its tree stage and 78.3 ps when routed), and no later than
+# clk_core's latest register outside them (the ceiling), so that the
+# insertion limit keeps its room.
+#
+# The publish gate's copies first take the kit's DC variant of the gate (same
+# footprint and clock pin) whose clock output lies latest without passing the
+# ceiling. At light load the variants differ by 3 ps only (copy 36, 4
+# registers, 310 to 313 ps), so a copy still short of the floor gets a tree
+# buffer ahead of its clock pin (17.5 ps at copy 36) and is sized again; where
+# every variant then passes the ceiling, the buffer comes out again. Every
+# other core register short of the floor gets a buffer on its clock net,
+# shared by the registers of that net that need one, and a buffer that takes
+# one of them past the ceiling comes out again. In probe G19 this left 96
+# release_word registers of three leaf nets at 328 to 331 ps (pairs down to
+# -71.6 ps), with clk_core at 309.8 to 346.7 ps and no pair over 80 ps, at the
+# tree stage.
+#
+# Arrivals read after replace_cell without new parasitics were 4 ps off
+# (310.1 against 314.1 ps at copy 36), and insert_buffer after replace_cell
+# stops with EST-0104 unless the parasitics are estimated again between the
+# two. Each master is therefore tried on all copies at once and read after an
+# estimate.
+
+proc key_iterm {key} {
+  set cut [string last / $key]
+  set inst [[ord::get_db_block] findInst [string range $key 0 [expr {$cut - 1}]]]
+  return [$inst findITerm [string range $key [expr {$cut + 1}] end]]
+}
+
+# Late rising arrival of one clock at a pin, at the slow corner, in ps. The
+# flow's constraints carry scan_clk on the same trees, and a pin's arrival
+# property takes the latest of them (core_reset_q read 371.9 ps by it against
+# 339.7 ps of clk_core on probe G18's database).
+proc late_arrival {key {clock clk_core}} {
+  set pins [get_pins -quiet $key]
+  if {[llength $pins] != 1} {
+    utl::error FLW 947 "No single pin $key."
+  }
+  sta::worst_slack_cmd max
+  set late ""
+  dict for {tag time} [::clock_arrival::edges [lindex [[lindex $pins 0] vertices] 0] rise max] {
+    lassign $tag name corner
+    if {$name ne $clock} continue
+    if {$corner ne "slow" && [info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} continue
+    if {$late eq "" || $time > $late} {
+      set late $time
+    }
+  }
+  if {$late eq ""} {
+    utl::error FLW 948 "No $clock arrival at $key."
+  }
+  return [expr {$late * 1e12}]
+}
+
+# remove_buffers with a name that matches nothing strips every buffer of the
+# design (4,485 in a probe, since insert_buffer adds a number to the name it
+# is given), so the buffer is found as its load's driver and checked first.
+proc remove_delay_buffer {load_key} {
+  set net [[key_iterm $load_key] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 949 "No delay buffer drives $load_key."
+  }
+  set name [[$driver getInst] getName]
+  if {[llength [get_cells -quiet $name]] != 1} {
+    utl::error FLW 949 "Delay buffer $name of $load_key not found by the timer."
+  }
+  remove_buffers $name
+  if {[llength [get_cells -quiet $name]] != 0} {
+    utl::error FLW 949 "Delay buffer $name of $load_key was not removed."
+  }
+}
+
+# Database name of a pin that the timer names
+proc pin_key {pin} {
+  if {[string first / [get_full_name $pin]] < 0} {
+    return ""
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set cross_limit  80.0
+set cross_margin 14.0
+
+# Registers of each tree, by their clock pins
+set tree_of {}
+set tap_root {}
+foreach tap $::region_taps {
+  dict set tap_root [lindex $tap 2] [lindex $tap 0]
+}
+dict for {key tap} [tap_registers] {
+  if {[[[[key_iterm $key] getInst] getMaster] isBlock]} continue
+  dict set tree_of $key [dict get $tap_root $tap]
+}
+set quarter_pins {}
+set core_pins {}
+dict for {key root} $tree_of {
+  if {$root eq "clk_quarter"} { lappend quarter_pins $key }
+  if {$root eq "clk_core_root"} { lappend core_pins $key }
+}
+if {[llength $quarter_pins] == 0 || [llength $core_pins] == 0} {
+  utl::error FLW 945 "No clk_quarter or clk_core registers found below the taps."
+}
+
+# Core registers in the fan-in or the fan-out of a clk_quarter register
+estimate_parasitics -placement
+set quarter_outputs {}
+set quarter_data {}
+foreach key $quarter_pins {
+  set cell [get_cells [[[key_iterm $key] getInst] getName]]
+  lappend quarter_outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+  lappend quarter_data {*}[get_pins -of_objects $cell -filter "direction == input && is_clock == 0"]
+}
+set exchange {}
+foreach start [get_fanin -to $quarter_data -flat -startpoints_only -trace_arcs enabled] {
+  set key [pin_key $start]
+  if {[dict exists $tree_of $key] && [dict get $tree_of $key] eq "clk_core_root"} {
+    dict set exchange $key 1
+  }
+}
+foreach end [get_fanout -from $quarter_outputs -flat -endpoints_only -trace_arcs enabled] {
+  set key [pin_key $end]
+  if {$key eq ""} continue
+  set inst [[sta::sta_to_db_pin $end] getInst]
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  set key "[$inst getName]/CLK"
+  if {[dict exists $tree_of $key] && [dict get $tree_of $key] eq "clk_core_root"} {
+    dict set exchange $key 1
+  }
+}
+if {[dict size $exchange] == 0} {
+  utl::error FLW 946 "No clk_core register exchanges data with clk_quarter."
+}
+
+set quarter_latest [tcl::mathfunc::max {*}[lmap key $quarter_pins {late_arrival $key clk_quarter}]]
+set core_floor     [expr {$quarter_latest - $cross_limit + $cross_margin}]
+set core_ceiling   [tcl::mathfunc::max {*}[lmap key $core_pins {
+  expr {[dict exists $exchange $key] ? 0.0 : [late_arrival $key]}
+}]]
+puts [format "Quarter exchange: %d core registers, clk_quarter latest %.1f ps, floor %.1f ps, ceiling %.1f ps" \
+    [dict size $exchange] $quarter_latest $core_floor $core_ceiling]
+
+# Publish gate copies
+set publish_masters {ICGx8DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL
+                     ICGx4DC_ASAP7_75t_SL ICGx2p67DC_ASAP7_75t_SL}
+set publish_copies {}
+foreach inst [$block getInsts] {
+  if {[string match {u_wr_ctrl.u_publish_gate.u_cell*} [$inst getName]] && [is_clock_gate $inst]} {
+    lappend publish_copies [$inst getName]
+  }
+}
+if {[llength $publish_copies] == 0} {
+  utl::error FLW 943 "No copy of u_wr_ctrl.u_publish_gate was found."
+}
+
+proc size_copies {copies masters ceiling} {
+  set table {}
+  foreach master $masters {
+    foreach name $copies {
+      replace_cell [get_cells $name] $master
+    }
+    estimate_parasitics -placement
+    foreach name $copies {
+      dict set table $name $master [late_arrival $name/GCLK]
+    }
+  }
+  set chosen {}
+  foreach name $copies {
+    set best_master [lindex $masters 0]
+    set best_time   -1.0
+    dict for {master time} [dict get $table $name] {
+      if {$time <= $ceiling && $time > $best_time} {
+        set best_time   $time
+        set best_master $master
+      }
+    }
+    dict set chosen $name $best_master
+  }
+  dict for {name master} $chosen {
+    replace_cell [get_cells $name] $master
+  }
+  estimate_parasitics -placement
+  return $chosen
+}
+
+set chosen [size_copies $publish_copies $publish_masters $core_ceiling]
+set short_copies {}
+foreach name $publish_copies {
+  if {[late_arrival $name/GCLK] < $core_floor} {
+    lappend short_copies $name
+  }
+}
+foreach name $short_copies {
+  lassign [[$block findInst $name] getLocation] x y
+  insert_buffer -buffer_cell $::env(CTS_BUFFERS) -load_pins [get_pins $name/CLK] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_delay_buffer -net_name ${name}_delay
+}
+if {[llength $short_copies] > 0} {
+  estimate_parasitics -placement
+  set chosen [dict merge $chosen [size_copies $short_copies $publish_masters $core_ceiling]]
+}
+# A copy that every master takes past the ceiling with its buffer loses it
+set unbuffered {}
+foreach name $short_copies {
+  if {[late_arrival $name/GCLK] > $core_ceiling} {
+    remove_delay_buffer $name/CLK
+    lappend unbuffered $name
+  }
+}
+if {[llength $unbuffered] > 0} {
+  estimate_parasitics -placement
+  set chosen [dict merge $chosen [size_copies $unbuffered $publish_masters $core_ceiling]]
+}
+set counts {}
+dict for {name master} $chosen {
+  dict incr counts $master
+}
+puts "Publish gate copies: [join [lmap {master count} $counts {format "%d %s" $count $master}] {, }];\
+    delay buffers ahead of [expr {[llength $short_copies] - [llength $unbuffered]}]\
+    ([llength $unbuffered] taken out again past the ceiling)"
+
+# Other core registers short of the floor, one delay buffer a clock net
+set short_nets {}
+dict for {key -} $exchange {
+  if {[late_arrival $key] >= $core_floor} continue
+  set iterm [key_iterm $key]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
+    if {![string match {u_wr_ctrl.u_publish_gate.u_cell*} [[$driver getInst] getName]]} {
+      puts [format "Quarter exchange: %s at %.1f ps is short of the floor behind gate %s, left there" \
+          $key [late_arrival $key] [[$driver getInst] getName]]
+    }
+    continue
+  }
+  dict lappend short_nets [[$iterm getNet] getName] $key
+}
+set delayed {}
+dict for {net_name keys} $short_nets {
+  set xs 0
+  set ys 0
+  foreach key $keys {
+    lassign [[key_iterm $key] getAvgXY] -> x y
+    incr xs $x
+    incr ys $y
+  }
+  set n [llength $keys]
+  set buffer_name [string map {. _ [ _ ] _ $ _ / _ \\ _} [lindex $keys 0]]_exchange
+  insert_buffer -buffer_cell $::env(CTS_BUFFERS) -load_pins [lmap key $keys {get_pins $key}] \
+      -location [list [ord::dbu_to_microns [expr {$xs / $n}]] [ord::dbu_to_microns [expr {$ys / $n}]]] \
+      -buffer_name ${buffer_name}_buffer -net_name $buffer_name
+  lappend delayed [format "%s (%d)" $net_name $n]
+}
+if {[llength $delayed] > 0} {
+  estimate_parasitics -placement
+}
+# A net's buffer that takes one of its registers past the ceiling comes out
+set removed_nets {}
+dict for {net_name keys} $short_nets {
+  set latest [tcl::mathfunc::max {*}[lmap key $keys {late_arrival $key}]]
+  if {$latest > $core_ceiling} {
+    remove_delay_buffer [lindex $keys 0]
+    lappend removed_nets [format "%s (%.1f ps)" $net_name $latest]
+  }
+}
+if {[llength $removed_nets] > 0} {
+  estimate_parasitics -placement
+}
+puts "Exchange delay buffers on [expr {[llength $delayed] - [llength $removed_nets]}] clock nets:\
+    [join $delayed {, }]; taken out again past the ceiling: [join $removed_nets {, }]"
+
+set early {}
+dict for {key -} $exchange {
+  set time [late_arrival $key]
+  lappend early [list $time $key]
+}
+set early [lsort -real -index 0 $early]
+puts [format "Quarter exchange after: core registers from %.1f ps (%s) to %.1f ps (%s), floor %.1f, ceiling %.1f ps" \
+    {*}[lindex $early 0] {*}[lindex $early end] $core_floor $core_ceiling]

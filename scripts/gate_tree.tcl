@@ -135,8 +135,13 @@ if {[llength $gates] == 0} {
 # -----------------------------------------------------------------------------
 
 # Each register clock pin is walked up to its region tap. Its stages are the
-# buffers and gates between the tap and the pin.
+# buffers and gates between the tap and the pin. The flow's delay buffers
+# ahead of a publish gate copy or on the clock net of core registers that
+# exchange data with clk_quarter (flow/clock_join.tcl, *_delay_buffer* and
+# *_exchange_buffer*) set those registers' arrival on purpose and are counted
+# apart as delays, not as stages.
 set registers  {}
+set delayed    0
 set dead_gates {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -144,10 +149,11 @@ foreach pin [all_registers -clock_pins] {
   if {[$inst isBlock]} continue
   set net    [$iterm getNet]
   set stages 0
+  set delays 0
   set gated  0
   set gate   ""
   set tap    ""
-  while {$net ne "NULL" && $stages < 64} {
+  while {$net ne "NULL" && $stages + $delays < 64} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set cell [$driver getInst]
@@ -161,12 +167,19 @@ foreach pin [all_registers -clock_pins] {
       set net   [[$cell findITerm CLK] getNet]
     } elseif {[is_tree_buffer $cell]} {
       set net [[$cell findITerm A] getNet]
+      if {[string match *_delay_buffer* [$cell getName]] || [string match *_exchange_buffer* [$cell getName]]} {
+        incr delays
+        continue
+      }
     } else {
       break
     }
     incr stages
   }
   if {$tap eq ""} continue
+  if {$delays > 0} {
+    incr delayed
+  }
 
   # A gate whose enable or test enable is held at 1 passes no rising edge in
   # OpenSTA, so its registers have no arrival.
@@ -326,6 +339,9 @@ if {[llength $slacks] > 0} {
 # Verdict
 # -----------------------------------------------------------------------------
 
+puts $report ""
+puts $report "Registers behind a delay buffer of the flow: $delayed"
+puts "gate_tree: $corner $delayed registers behind a delay buffer of the flow"
 foreach fault $faults {
   puts $report "FAIL $fault"
 }
