@@ -244,3 +244,56 @@ each launched by one of four pub_partial registers at 314.4 to 314.5 ps into
 u_rd_ctrl.lookup; the quarter-to-core pair stayed at -74.0 ps. Why those
 four registers stayed early was not traced. This is the closest the gated
 tree has come to both limits at once, at the tree stage only.
+
+G18's four early registers were traced on its database: all four hang on
+u_wr_ctrl.u_publish_gate.u_cell_copy_36, which drives 4 registers and kept
+its ICGx8DC. At that load the five DC variants differ by 3 ps (310.1 to
+313.0 ps), so no variant could move them. Two faults of G17's and G18's
+sizing were found on the way: the arrival that they read was the pin's
+arrival property, which takes the latest clock at the pin, and the flow's
+constraints carry scan_clk on the same trees (core_reset_q read 371.9 ps by
+it against 339.7 ps of clk_core); and arrivals read right after replace_cell,
+without new parasitics, were 4 ps off (310.1 against 314.1 ps at copy 36).
+
+Probe G19 is the flow of commit 16717ac (``make cts`` on 8 threads on the
+fixed outline's placement, as G14 and G15, read by the clock report on placement
+parasitics at SS and FF). After the core root delay, which now stops within
+half a buffer's step of its target, the flow finds the 903 core registers in
+the fan-in or fan-out of a clk_quarter register (804 published registers
+behind the publish gate, 96 u_wr_ctrl.release_word, pub_flush, core_reset_q
+and quarter_reset_c) and brings each to a window: no earlier than the
+latest clk_quarter register less 66 ps (335.0 ps here) and no later than
+clk_core's latest other register (344.5 ps). Arrivals are clk_core's own, at
+the slow corner, read after new parasitics. The publish gate's copies took
+34 ICGx2p67DC, 7 ICGx5p33DC and 13 ICGx4DC; 33 got a BUFx12f ahead of their
+clock pin and 2 of those lost it again, since every variant then passed the
+ceiling. core_reset_q and quarter_reset_c share one buffer on their leaf net;
+the 96 release_word registers sit on five leaf nets of their own, and the
+buffers on three of them took their registers to 345.8 to 349.1 ps and came
+out again, so 58 of them stayed at 328 to 331 ps.
+
+==============================  ===========  ===========  ===========
+G19, tree stage                 SS           FF           G18 SS
+==============================  ===========  ===========  ===========
+clk_core insertion, ps          309.8-346.7  205.8-243.5  312.9-345.8
+clk_core skew, ps               36.9         37.7         33.0
+clk_half insertion, ps          301.9-341.7  186.7-223.5  301.9-341.7
+clk_quarter insertion, ps       368.9-402.0  244.0-268.2  368.9-402.0
+pairs over 80 ps of 47,044      0            0            4
+worst core-to-quarter pair, ps  +67.7        +45.2        +82.1
+worst quarter-to-core pair, ps  -71.6        -41.4        -74.0
+==============================  ===========  ===========  ===========
+
+The worst core-to-quarter pair is core_reset_q (334.2 ps) into
+u_rd_ctrl.release_word[6][6] (401.9 ps); the worst quarter-to-core pair is
+u_rd_ctrl.release_word[8][4] (401.4 ps) into u_wr_ctrl.release_word[68]
+(329.8 ps), one of the 58 left early. The tree's setup repair and the hold
+step followed as in the flow: 109 hold buffers, and the flow's last figures
+at this stage were setup -1.32 ps and hold +3.38 ps with both corners
+loaded. scripts/gate_tree.tcl now counts the flow's delay buffers apart from
+the tree's stages (478 registers lie behind one); the script of commit
+4e5d1fb failed G19's database on the five channel and east taps, whose
+buffered copies stand one stage below the free registers, and the new one
+fails a copy of G19's database with a plain buffer added ahead of copy 40
+(clk_core_root_tap_channel2: gated registers 3 stages below the tap, free
+ones 2). Run B24 is the full ``make signoff`` of this commit.

@@ -33,7 +33,9 @@ Run B23 is ``make signoff`` of commit a3c2839 on 12 threads in a clean clone;
 it gives sign-off's figures, and trials G10 to G13 are ``make cts`` on 3
 threads on copies of its placement (record B23); G14 and G15 are ``make
 cts`` on a placement of the fixed outline, and their slack is the hold step's
-after the tree; G16 to G18 changed G15's tree after its root delay.
+after the tree; G16 to G18 changed G15's tree after its root delay. G19 is
+``make cts`` of commit 16717ac on 8 threads on that placement, its slack the
+hold step's after the tree.
 
 The table below lists every run that decided something.
 
@@ -92,6 +94,7 @@ G15   cts     12           -1.3         n/a           +3.4       n/a       n/a  
 G16   cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b23_gated_routed.rst
 G17   cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b23_gated_routed.rst
 G18   cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b23_gated_routed.rst
+G19   cts     12           -1.3         n/a           +3.4       n/a       n/a      n/a         b23_gated_routed.rst
 ====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
 The picture ``routed_b21.png`` shows run B21, release 1.2, whose cells are
