@@ -1059,7 +1059,7 @@ is sized again. The other registers get a buffer on their leaf net, shared by
 those of the net that need one, and a buffer that takes one of them past the
 ceiling comes out again. In probe G19 (tree stage, SS, placement parasitics)
 this gave clk_core 309.8 to 346.7 ps and no pair over 80 ps, the worst at
-+67.7 and -71.6 ps; 96 release_word registers on three leaf nets stayed at 328
++67.7 and -71.6 ps; 56 release_word registers on three leaf nets stayed at 328
 to 331 ps, since a buffer took them past the ceiling. These buffers are
 counted apart from the tree's stages in scripts/gate_tree.tcl.
 

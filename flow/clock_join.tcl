@@ -854,7 +854,7 @@ delay_tree [get_nets -of_objects [get_pins u_clkgen.u_core_mux.u_nand_out/Y]] cl
 # every variant then passes the ceiling, the buffer comes out again. Every
 # other core register short of the floor gets a buffer on its clock net,
 # shared by the registers of that net that need one, and a buffer that takes
-# one of them past the ceiling comes out again. In probe G19 this left 96
+# one of them past the ceiling comes out again. In probe G19 this left 56
 # release_word registers of three leaf nets at 328 to 331 ps (pairs down to
 # -71.6 ps), with clk_core at 309.8 to 346.7 ps and no pair over 80 ps, at the
 # tree stage.

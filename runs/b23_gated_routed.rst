@@ -270,7 +270,7 @@ clock pin and 2 of those lost it again, since every variant then passed the
 ceiling. core_reset_q and quarter_reset_c share one buffer on their leaf net;
 the 96 release_word registers sit on five leaf nets of their own, and the
 buffers on three of them took their registers to 345.8 to 349.1 ps and came
-out again, so 58 of them stayed at 328 to 331 ps.
+out again, so 56 of them stayed at 328 to 331 ps.
 
 ==============================  ===========  ===========  ===========
 G19, tree stage                 SS           FF           G18 SS
@@ -287,7 +287,7 @@ worst quarter-to-core pair, ps  -71.6        -41.4        -74.0
 The worst core-to-quarter pair is core_reset_q (334.2 ps) into
 u_rd_ctrl.release_word[6][6] (401.9 ps); the worst quarter-to-core pair is
 u_rd_ctrl.release_word[8][4] (401.4 ps) into u_wr_ctrl.release_word[68]
-(329.8 ps), one of the 58 left early. The tree's setup repair and the hold
+(329.8 ps), one of the 56 left early. The tree's setup repair and the hold
 step followed as in the flow: 109 hold buffers, and the flow's last figures
 at this stage were setup -1.32 ps and hold +3.38 ps with both corners
 loaded. scripts/gate_tree.tcl now counts the flow's delay buffers apart from

@@ -20,25 +20,28 @@ plan is [doc/design_review.rst](doc/design_review.rst).
 function, ports, outline and targets as release 1.2, with 7,985 of the
 13,442 flops behind 107 clock gates in the RTL (specification, section 11.1,
 planned from the power split and load shares of record P3 and reviewed in
-rows I23 to I26; the read side's 24 gates were taken out again at commit
-2241213, record C9). Its best routed run is B23 (`make signoff` of commit
-a3c2839 in a fresh clone, record
-[runs/b23_gated_routed.rst](runs/b23_gated_routed.rst)), which is not a
-release: `SIGNOFF FAIL gfpm (not signed off): 26 passed; failed: ir, drc`,
-and the project's clock report failed on clk_core's insertion at SS (361.8
-ps against 350 ps). Everything else held in B23: setup and hold in both
-modes at SS, TT and FF, the other clocks' insertion and skew, scan_clk over
-all sinks in shift mode (50.8 ps at SS), every cross-ratio pair within 80 ps
-(worst 68.2 ps at SS), SLVT share 8.26%, bench, coverage, 27 of 30 and 19 of
-20 mutants, gatesim, equiv, rtl, scan shift, the four-state reset and
-counter saturation benches. Standard-cell power at the workload is 22.56 mW
-against release 1.2's 29.66 mW (23.9% less; the specification's target is
-25%, 22.24 mW). The ir failure came from a flow defect that B23 exposed: the
-floorplan sized the die from the smaller gated netlist (201.286 x 127.304
-um), off the outline of section 9.1 and its bump points. The head sets the
-outline in `flow/config.mk` and checks it in `make check`; no run of the
-head's flow exists yet. Open items stand in `signoff/pending`. Release 1.2
-below is the released block, and its commit 4446327 builds as it did.
+rows I23 to I26). Its best run is B24 (`make signoff` of commit 16717ac in a
+fresh clone, 2 h 35 min on 12 threads, record
+[runs/b24_gated_signoff.rst](runs/b24_gated_signoff.rst), excerpt
+[runs/b24_signoff.txt](runs/b24_signoff.txt), picture
+[runs/routed_b24.png](runs/routed_b24.png)), which is not a release:
+`SIGNOFF FAIL gfpm (not signed off): 27 passed; failed: drc`, on two V1.S.2
+markers where the router put a VIA12 beside a V1 cut of a clock gate's own
+clock pin. Every other sign-off item and every one of the project's own
+checks passed in B24: setup and hold in both modes at SS, TT and FF (func
+setup +13.9 ps at SS, shift hold +4.5 ps at FF), clk_core 299.0 to 338.6 ps
+at SS against 350 ps, clk_half up to 328.6 ps and clk_quarter up to 394.0 ps
+against 420 ps, skew within each clock 39.6, 31.4 and 38.7 ps, scan_clk over
+all sinks in shift mode 48.2 ps at SS and 40.1 ps at FF, every cross-ratio
+pair within 80 ps (worst 74.6 ps at SS, 44.7 ps at FF), IR drop 2.57% and
+2.25%, SLVT share 8.01%, bench, coverage (lines 99.8%, branches 98.9%), 27
+of 30 and 19 of 20 mutants, gatesim, equiv, rtl, structure, scan shift, the
+four-state reset and counter saturation benches. Power at the workload is
+81.40 mW (release 1.2: 88.91 mW), and standard-cell power 22.14 mW against
+29.66 mW, 25.4% less, within the specification's 25% target (22.24 mW).
+Commits after 16717ac change records, documents and comments only. The one
+open item stands in `signoff/pending`. Release 1.2 below is the released
+block, and its commit 4446327 builds as it did.
 
 **Release 1.2 is run B21 at commit 4446327, and it is signed off.** `make
 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran in a fresh clone of that
@@ -163,30 +166,26 @@ What is closed in release 1.2:
   database.
 
 What is open at the head (release 2.0 in progress, `signoff/pending`;
-figures from run B23 at commit a3c2839):
+figures from run B24 at commit 16717ac):
 
-- clk_core's insertion at SS: 320.5 to 361.8 ps against 350 ps. The core
-  tree's skew is 41.3 ps (release 1.2: 30.9 ps), set mostly by the wires from
-  a level-1 branch buffer to the split copies of the level below (30.2 to
-  32.4 ps), and a root delay step of about 13 ps cannot meet this limit and
-  the cross-ratio limit together. Tree-stage probes G10 to G13 (tighter
-  split limits, split copies moved) did not bring the latest register under
-  350 ps. On the fixed outline (G14, G15) the core skew is 32.8 ps at the
-  tree stage, and every cross-ratio pair near the limit is launched by the
-  published registers or core_reset_q. A whole delay buffer on the publish
-  gate's copies (G16) overshoots; weaker gate variants for about 8 ps more
-  (G17) gave 350.0 ps and 7 pairs over 80 ps at the tree stage, and sizing
-  each copy against the latest copy's arrival (G18) gave 345.8 ps with 4
-  pairs over 80 ps (worst 82.1 ps, four pub_partial registers), the closest
-  yet, at the tree stage only; the routed figure has to decide it.
-- Standard-cell power 22.56 mW against the 25% target of 22.24 mW. The 731
-  gate copies (ICGx8DC, 5.9 fF clock pin) cost 1.88 mW of their own and 1.32
-  mW more charge into tree and gate inputs.
-- Sign-off's ir check could not run on B23's shrunk outline, and its drc
-  check found one V1.S.2 marker, not traced. The outline fix is not run yet.
-- The trees are judged at the tree stage on placement parasitics, and on
-  B23 that estimate matched the routed layout to 1 ps while on release 1.2
-  it was 17 ps late, so a tree-stage figure near a limit decides nothing.
+- Sign-off's drc check: two V1.S.2 markers in the 59 windows that the deck
+  sampled (B23 had one). Each is a VIA12 that the router put on the clock
+  input of an ICGx8DC gate copy, 4 to 10 nm in x and 18 nm in y from a V1
+  cut of the cell's own CLK pin in the kit's LEF, on the same net, which the
+  router does not count. A scan of the 674 gate copies from the LEF and the
+  DEF finds three such cuts in the whole die. No repair exists yet, so no
+  run of the gated design is a release.
+- The tree meets its limits with a few ps to spare at the tree stage, and on
+  B24 the routed trees came out 8 ps earlier than the tree stage's estimate,
+  on B23 equal to it: clk_core's latest register is 338.6 ps, and 56
+  u_wr_ctrl.release_word registers that the exchange step could not delay
+  without passing clk_core's latest register give the worst cross-ratio pair,
+  -74.6 ps at SS.
+- The clock-pin slew at TT rose from 27.6 ps (B23) to 45.2 ps (limit 60 ps)
+  at the registers behind publish gate copies sized to the weakest DC
+  variant for their delay.
+- Mutant survivors 21, 23, 28 and 106 (review row I27) are not caught by the
+  locked bench; 106 fails the counter saturation bench.
 
 What is open in release 1.2 (no sign-off item or own target was pending;
 these are weaknesses of the design and its checks, listed for hand-off):
