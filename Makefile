@@ -104,7 +104,7 @@ timing: place
 # and the last line gives the totals.
 SIGNOFF_FAST = lock,design,bench,coverage,mutants
 
-.PHONY: ci model-test saturation
+.PHONY: ci model-test saturation gate-vias
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
@@ -112,9 +112,13 @@ model-test:
 saturation:
 	NUM_CORES=$(NUM_CORES) tests/saturation/run_saturation.sh
 
+# The router-via check of the gate via stage on three small layouts
+gate-vias:
+	tests/gate_vias/run_gate_vias.sh
+
 ci:
 	@rm -f $(BUILD_DIR)/ci_results; mkdir -p $(BUILD_DIR)
-	@for step in model-test saturation ci-signoff place check ci-placed ci-early; do \
+	@for step in model-test saturation gate-vias ci-signoff place check ci-placed ci-early; do \
 	    if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $(BUILD_DIR)/ci_results; \
 	    else echo "fail $$step" >> $(BUILD_DIR)/ci_results; fi; \
 	done
@@ -152,6 +156,8 @@ SCANCLK_INPUTS = $(SETTINGS) flow/backend.mk flow/scan_clock.tcl flow/eco_common
                constraints/gfpm_shift.sdc constraints/gfpm_scan.sdc constraints/gfpm_shift_ports.sdc
 ALONE_INPUTS = $(SETTINGS) flow/backend.mk flow/eco_alone.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_judge.tcl flow/route.tcl \
                constraints/gfpm_eco.sdc constraints/gfpm_scan_ports.sdc constraints/gfpm_shift_ports.sdc
+GATEVIAS_INPUTS = $(SETTINGS) flow/backend.mk flow/gate_vias.tcl flow/gate_vias.py flow/eco_common.tcl flow/eco_route.tcl \
+               flow/route.tcl flow/eco_judge.tcl constraints/gfpm_eco.sdc
 FINAL_INPUTS = $(SETTINGS) flow/backend.mk flow/final.tcl
 
 # A placement copied into the results folder is taken up with PLACED=given.
@@ -161,7 +167,7 @@ PLACED_STAMP = $(if $(filter given,$(PLACED)),,$(STAMPS)/place)
 # reports the same figures from extracted parasitics.
 BACKEND_FLAGS = SKIP_REPORT_METRICS=1
 
-.PHONY: cts grt route eco pins scanclk alone final views signoff
+.PHONY: cts grt route eco pins scanclk alone gatevias final views signoff
 
 cts: $(STAMPS)/cts
 $(STAMPS)/cts: $(PLACED_STAMP) FORCE
@@ -286,9 +292,36 @@ eco-alone:
 	test $$(grep -c '^JUDGE' $(ECO_LOGS)/5_9_judge.txt) -eq 3 || exit 1; \
 	cp $$input $(abspath $(RESULTS))/5_route.odb
 
+# Router vias beside a cell's own V1 cut (clock gate inputs) are listed on
+# the hold stage's result and their nets routed again (flow/gate_vias.tcl). A
+# database with none passes on unchanged; a changed one is judged at SS, TT
+# and FF. The result is the routed database of the final stage.
+GATEVIAS_TARGET = run RUN_SCRIPT=$(CURDIR)/flow/gate_vias.tcl
+
+gatevias: $(STAMPS)/gatevias
+$(STAMPS)/gatevias: $(STAMPS)/alone FORCE
+	$(call run_command_stage,gatevias,$(GATEVIAS_INPUTS),$(STAMPS)/alone,$(MAKE) --no-print-directory eco-gatevias)
+
+.PHONY: eco-gatevias
+eco-gatevias:
+	@input=$(abspath $(RESULTS))/5_8_alone_FF.odb; output=$(abspath $(RESULTS))/5_10_gate_vias.odb; \
+	rm -f $(abspath $(RESULTS))/5_10_gate_vias.after.spef; \
+	$(ORFS) $(BACKEND_FLAGS) $(GATEVIAS_TARGET) RUN_LOG_NAME_STEM=5_10_gate_vias \
+	    ODB_IN=$$input ODB_OUT=$$output || exit 1; \
+	if [ -f $${output%.odb}.after.spef ]; then \
+	    for corner in SS TT FF; do \
+	        $(ORFS) $(BACKEND_FLAGS) $(ECO_JUDGE) RUN_LOG_NAME_STEM=5_11_judge_$$corner \
+	            ECO_CORNER=$$corner ODB_IN=$$output SPEF_IN=$${output%.odb}.after.spef > /dev/null & \
+	    done; \
+	    wait; \
+	    grep -h '^JUDGE' $(ECO_LOGS)/5_11_judge_*.log | tee $(ECO_LOGS)/5_11_judge.txt; \
+	    test $$(grep -c '^JUDGE' $(ECO_LOGS)/5_11_judge.txt) -eq 3 || exit 1; \
+	fi; \
+	cp $$output $(abspath $(RESULTS))/5_route.odb
+
 final: $(STAMPS)/final
-$(STAMPS)/final: $(STAMPS)/alone FORCE
-	$(call run_stage,final,$(FINAL_INPUTS),$(STAMPS)/alone,$(BACKEND_FLAGS) do-finish do-gds)
+$(STAMPS)/final: $(STAMPS)/gatevias FORCE
+	$(call run_stage,final,$(FINAL_INPUTS),$(STAMPS)/gatevias,$(BACKEND_FLAGS) do-finish do-gds)
 	@$(MAKE) --no-print-directory views
 
 # Hand-off views

@@ -1148,6 +1148,21 @@ flattened netlist in which the deposit path does not exist, so this bench runs
 outside sign-off, on the RTL alone, in ``make ci`` and ``make signoff``.
 scripts/check_floorplan.tcl checks the floorplan and scan targets, and
 scripts/check_placed.tcl the placed macros and supply pins.
+flow/gate_vias.py lists each router via whose V1 cut is not a cell's own cut
+and lies closer to one than the tech LEF's V1 spacing, touching or
+overlapping cuts included. The kit's clock gates carry a V1 cut on each finger
+of the clock input, and the router dropped its VIA12 on the same finger a few
+nanometres from that cut: one such pair in run B23 and two in run B24, each a
+V1.S.2 marker of sign-off's DRC on the clock input of a gate copy, which the
+router itself did not count. The stage after the hold repair (``make
+gatevias``, flow/gate_vias.tcl) routes each listed via's net again with a V1
+obstruction of the via cut's size on the listed cut, removes the
+obstructions, and fails if the router left a violation or the script lists a
+via in the result. The script reads regular nets only, not special nets, and
+compares router cuts with the cells' cuts, not with each other.
+tests/gate_vias runs it on three small layouts in ``make ci``: a gate with a
+router via touching its clock input cut must give one finding, the via on the
+cut and one far from it none, and an undefined via a read failure.
 scripts/gate_tree.tcl compares the gated and free registers of a built tree
 and fails on a gate with a constant enable or a copy below the leaf level.
 scripts/power_split.sh splits sign-off's power figure by part, clock and
