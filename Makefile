@@ -293,9 +293,11 @@ eco-alone:
 	cp $$input $(abspath $(RESULTS))/5_route.odb
 
 # Router vias beside a cell's own V1 cut (clock gate inputs) are listed on
-# the hold stage's result and their nets routed again (flow/gate_vias.tcl). A
-# database with none passes on unchanged; a changed one is judged at SS, TT
-# and FF. The result is the routed database of the final stage.
+# the hold stage's result and their nets routed again (flow/gate_vias.tcl),
+# in up to three rounds, each on the result of the last; the stage fails if
+# vias remain after the third. A database with none passes on unchanged; a
+# changed one is judged at SS, TT and FF. The result is the routed database
+# of the final stage.
 GATEVIAS_TARGET = run RUN_SCRIPT=$(CURDIR)/flow/gate_vias.tcl
 
 gatevias: $(STAMPS)/gatevias
@@ -304,11 +306,22 @@ $(STAMPS)/gatevias: $(STAMPS)/alone FORCE
 
 .PHONY: eco-gatevias
 eco-gatevias:
-	@input=$(abspath $(RESULTS))/5_8_alone_FF.odb; output=$(abspath $(RESULTS))/5_10_gate_vias.odb; \
-	rm -f $(abspath $(RESULTS))/5_10_gate_vias.after.spef; \
-	$(ORFS) $(BACKEND_FLAGS) $(GATEVIAS_TARGET) RUN_LOG_NAME_STEM=5_10_gate_vias \
-	    ODB_IN=$$input ODB_OUT=$$output || exit 1; \
-	if [ -f $${output%.odb}.after.spef ]; then \
+	@input=$(abspath $(RESULTS))/5_8_alone_FF.odb; changed=0; clean=0; \
+	rm -f $(abspath $(RESULTS))/5_10_gate_vias_*.after.spef; \
+	for round in 1 2 3; do \
+	    output=$(abspath $(RESULTS))/5_10_gate_vias_$$round.odb; \
+	    $(ORFS) $(BACKEND_FLAGS) $(GATEVIAS_TARGET) RUN_LOG_NAME_STEM=5_10_gate_vias_$$round \
+	        ODB_IN=$$input ODB_OUT=$$output GATEVIAS_CHANGED=$$changed || exit 1; \
+	    log=$(ECO_LOGS)/5_10_gate_vias_$$round.log; \
+	    if grep -q '^GATEVIAS none' $$log; then clean=1; break; fi; \
+	    changed=1; \
+	    if grep -q '^GATEVIAS after: 0 vias' $$log; then clean=1; break; fi; \
+	    grep -q '^GATEVIAS after: [0-9]* vias remain' $$log || { echo "gatevias: round $$round has no result in $$log"; exit 1; }; \
+	    input=$$output; \
+	done; \
+	test $$clean = 1 || { echo "gatevias: vias remain after round 3 ($$log)"; exit 1; }; \
+	if [ $$changed = 1 ]; then \
+	    test -f $${output%.odb}.after.spef || { echo "gatevias: no parasitics of $$output"; exit 1; }; \
 	    for corner in SS TT FF; do \
 	        $(ORFS) $(BACKEND_FLAGS) $(ECO_JUDGE) RUN_LOG_NAME_STEM=5_11_judge_$$corner \
 	            ECO_CORNER=$$corner ODB_IN=$$output SPEF_IN=$${output%.odb}.after.spef > /dev/null & \

@@ -1149,20 +1149,31 @@ outside sign-off, on the RTL alone, in ``make ci`` and ``make signoff``.
 scripts/check_floorplan.tcl checks the floorplan and scan targets, and
 scripts/check_placed.tcl the placed macros and supply pins.
 flow/gate_vias.py lists each router via whose V1 cut is not a cell's own cut
-and lies closer to one than the tech LEF's V1 spacing, touching or
-overlapping cuts included. The kit's clock gates carry a V1 cut on each finger
-of the clock input, and the router dropped its VIA12 on the same finger a few
-nanometres from that cut: one such pair in run B23 and two in run B24, each a
-V1.S.2 marker of sign-off's DRC on the clock input of a gate copy, which the
-router itself did not count. The stage after the hold repair (``make
-gatevias``, flow/gate_vias.tcl) routes each listed via's net again with a V1
-obstruction of the via cut's size on the listed cut, removes the
-obstructions, and fails if the router left a violation or the script lists a
-via in the result. The script reads regular nets only, not special nets, and
-compares router cuts with the cells' cuts, not with each other.
-tests/gate_vias runs it on three small layouts in ``make ci``: a gate with a
-router via touching its clock input cut must give one finding, the via on the
-cut and one far from it none, and an undefined via a read failure.
+and lies too near one: diagonal to it (apart in both x and y) and closer than
+23 nm corner to corner, the kit's V1.S.2 rule for two cuts with M2 end caps,
+or in line with it and closer than the tech LEF's 18 nm V1 spacing, touching
+or overlapping cuts included. The kit's clock gates carry a V1 cut on each
+finger of the clock input, and the router dropped its VIA12 on the same finger
+beside that cut: one such pair in run B23 and two in run B24 and in run B25,
+each a V1.S.2 marker of sign-off's DRC on the clock input of a gate copy,
+which the router itself did not count. Each pair stands 4 to 10 nm apart in x
+and 18 nm in y, 18.4 to 20.6 nm corner to corner, so a check with the tech
+LEF's spacing alone, which run B25 used, found none. The kit's wider corner
+rules for cuts without end caps (V1.S.3 and V1.S.4, 27 and 30 nm) are not
+applied: a 27 nm limit lists 2,776 cuts on B25's layout, all but the three
+gate cuts beside the obstruction cuts of flops, where the kit's own blocks
+break V1.S.4 too and sign-off's deck does not judge it. The stage after the
+hold repair (``make gatevias``, flow/gate_vias.tcl) routes each listed via's
+net again with a V1 obstruction of the via cut's size on the listed cut,
+removes the obstructions, and fails if the router left a violation. If the
+script still lists vias in the result, another round starts on it; the stage
+fails if any remain after the third round. The script reads regular nets
+only, not special nets, and compares router cuts with the cells' cuts, not
+with each other. tests/gate_vias runs it on three small layouts in ``make
+ci``: a gate with one router via touching its clock input cut and one 4 nm
+and 18 nm from it diagonally must give two findings; vias on the cut, far
+from it, 18 nm from it in line and 15 nm and 18 nm from it diagonally (23.4 nm
+corner to corner) none; and an undefined via a read failure.
 scripts/gate_tree.tcl compares the gated and free registers of a built tree
 and fails on a gate with a constant enable or a copy below the leaf level.
 scripts/power_split.sh splits sign-off's power figure by part, clock and

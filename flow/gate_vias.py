@@ -14,8 +14,12 @@
 #
 # The script reads a DEF written from the routed database and the tech and
 # cell LEF files, and lists each cut of a routed via on V1 that is not the
-# cell's own cut and lies closer to one of them than the V1 spacing of the
-# tech LEF (overlapping or touching cuts included).
+# cell's own cut and lies too near one of them: a cut diagonal to the cell's
+# (apart in both x and y) closer corner to corner than CORNER_SPACING, or one
+# in line with it (apart in x or in y alone, overlapping or touching) closer
+# than the V1 spacing of the tech LEF. The pairs of runs B23 and B24 are of
+# the first kind: 4 to 10 nm apart in x and 18 nm in y, 18.4 to 20.6 nm
+# corner to corner, which passes the tech LEF's 18 nm spacing.
 #
 # Usage: gate_vias.py DEF TECH_LEF CELL_LEF...
 # Prints one line per cut found ("GATE_VIA net x y cell pin", in microns),
@@ -28,6 +32,14 @@ import sys
 from collections import defaultdict
 
 CUT = "V1"
+# Corner-to-corner spacing of two V1 cuts that both have a 5 nm M2 end cap,
+# in microns: rule V1.S.2 of the kit's design rules, the rule that sign-off's
+# deck reported in runs B23, B24 and B25. The kit's wider corner rules for
+# cuts without end caps (V1.S.3, V1.S.4, 27 and 30 nm) are not applied: on
+# the layout of run B25 a 27 nm corner limit lists 2,776 cuts, all but the
+# three clock gate cuts beside the obstruction cuts of flops, where the kit's
+# own blocks break V1.S.4 too and sign-off's deck does not judge it.
+CORNER_SPACING = 0.023
 
 
 class InputError(Exception):
@@ -317,6 +329,8 @@ def main(argv):
     units = header["units"]
     vias = def_vias(vias_section, lef_vias, units, def_path)
     limit = spacing["spacing"] * units
+    corner = CORNER_SPACING * units
+    reach = max(limit, corner)
 
     # Cells' own cuts, in DEF units, on a grid of 1 um buckets
     bucket = units
@@ -359,15 +373,19 @@ def main(argv):
                 rect = (round(x + cut[0] * scale, 3), round(y + cut[1] * scale, 3),
                         round(x + cut[2] * scale, 3), round(y + cut[3] * scale, 3))
                 near = []
-                for bx in range(int((rect[0] - limit) // bucket), int((rect[2] + limit) // bucket) + 1):
-                    for by in range(int((rect[1] - limit) // bucket), int((rect[3] + limit) // bucket) + 1):
+                for bx in range(int((rect[0] - reach) // bucket), int((rect[2] + reach) // bucket) + 1):
+                    for by in range(int((rect[1] - reach) // bucket), int((rect[3] + reach) // bucket) + 1):
                         near.extend(cell_cuts.get((bx, by), []))
                 for own, cell, pin in set(near):
                     if own == rect:
                         continue
                     dx = max(0.0, own[0] - rect[2], rect[0] - own[2])
                     dy = max(0.0, own[1] - rect[3], rect[1] - own[3])
-                    if math.hypot(dx, dy) < limit:
+                    if dx > 0 and dy > 0:
+                        close = math.hypot(dx, dy) < corner
+                    else:
+                        close = max(dx, dy) < limit
+                    if close:
                         findings.append((net, (rect[0] + rect[2]) / 2 / units,
                                          (rect[1] + rect[3]) / 2 / units, cell, pin))
     for net, x, y, cell, pin in sorted(set(findings)):

@@ -15,8 +15,14 @@
 # wires of each net with one are destroyed, each listed cut is covered by a
 # V1 obstruction of its own size, and the nets are routed again in a session
 # of their own (flow/eco_common.tcl, route_changed_nets). The obstructions
-# are then removed, and the stage fails if the router left a violation or the
-# script lists any via in the result.
+# are then removed, and the stage fails if the router left a violation.
+#
+# One run of this script is one round. If the script still lists vias in the
+# result (the router may take another access point as near), the round ends
+# with "GATEVIAS after: n vias remain" and the Makefile starts the next round
+# on its result; the stage fails if vias remain after the third round.
+# GATEVIAS_CHANGED is 1 when an earlier round changed the database, so that a
+# round that finds none still writes the parasitics for the judge.
 
 set stem    [file rootname $::env(ODB_OUT)]
 set started [clock seconds]
@@ -69,6 +75,9 @@ puts "GATEVIAS before: [llength $found] vias"
 if {[llength $found] == 0} {
   puts "GATEVIAS none, database passed on unchanged"
   file copy -force $::env(ODB_IN) $::env(ODB_OUT)
+  if {[info exists ::env(GATEVIAS_CHANGED)] && $::env(GATEVIAS_CHANGED)} {
+    extract $::env(ODB_OUT) $stem.after.spef
+  }
   exit 0
 }
 
@@ -105,6 +114,8 @@ set nets {}
 set boxes {}
 foreach item $found {
   lassign $item name x y
+  # DEF escapes brackets in names; the database does not
+  set name [string map {\\ {}} $name]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "gate_vias: no net $name"
@@ -173,7 +184,8 @@ foreach item $left {
   puts "GATEVIAS after: [join $item { }]"
 }
 if {[llength $left] != 0} {
-  error "gate_vias: [llength $left] vias remain after the route"
+  puts "GATEVIAS after: [llength $left] vias remain"
+  exit 0
 }
 puts "GATEVIAS after: 0 vias; finished after [expr {[clock seconds] - $started}] s"
 

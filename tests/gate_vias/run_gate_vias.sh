@@ -3,10 +3,13 @@
 # run_gate_vias.sh
 # The router-via check of the gate via stage (flow/gate_vias.py) on three
 # small layouts written here: a clock gate with a router via that touches the
-# cut of its clock input (one finding, status 1), the same gate with the via
-# on that cut and one far from it (none, status 0), and a layout whose net
-# names an undefined via (status 2). Each case fails the script if the check
-# answers otherwise.
+# cut of its clock input and one diagonal to it closer than 23 nm corner to
+# corner (two findings, status 1), the same gate with vias on that cut, far
+# from it, 18 nm from it in line and 23.4 nm diagonal (none, status 0), and a
+# layout whose net names an undefined via (status 2). Each case fails the
+# script if the check answers otherwise. The check of commit 4c89008 (the
+# tech LEF's 18 nm alone) lists one via of the first layout, and so fails
+# this test.
 # =============================================================================
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -40,10 +43,13 @@ END DESIGN
 DEF
 }
 
-# A router via 6 nm left of the cut centre and 18 nm above it: the cuts touch
-layout "NEW M1 ( 3335 2331 ) VIA12" > "$work/bad.def"
-# On the cut itself, and 0.5 um away
-layout "NEW M1 ( 3341 2313 ) VIA12 NEW M1 ( 3841 2313 ) VIA12" > "$work/good.def"
+# A router via 6 nm left of the cut centre and 18 nm above it: the cuts
+# touch. Another 22 nm left and 36 nm above: the cuts are 4 nm apart in x and
+# 18 nm in y, 18.4 nm corner to corner (the pair of run B24, V1.S.2)
+layout "NEW M1 ( 3335 2331 ) VIA12 NEW M1 ( 3319 2349 ) VIA12" > "$work/bad.def"
+# On the cut itself, 0.5 um away, 18 nm above it in line (the tech LEF's
+# spacing), and 15 nm apart in x and 18 nm in y (23.4 nm corner to corner)
+layout "NEW M1 ( 3341 2313 ) VIA12 NEW M1 ( 3841 2313 ) VIA12 NEW M1 ( 3341 2349 ) VIA12 NEW M1 ( 3308 2349 ) VIA12" > "$work/good.def"
 # A via that no file defines
 layout "NEW M1 ( 3341 2313 ) NOSUCHVIA" > "$work/broken.def"
 
@@ -62,8 +68,10 @@ expect() {
         echo "pass gate_vias $case: status $got, count ${found:-none}"
     fi
 }
-expect bad 1 1
+expect bad 1 2
 expect good 0 0
 expect broken 2 none
-grep -q '^GATE_VIA clk 3.335 2.331 g CLK$' "$work/bad.out" || { echo "FAIL gate_vias bad: finding not named"; failed=1; }
+for finding in 'clk 3.335 2.331 g CLK' 'clk 3.319 2.349 g CLK'; do
+    grep -qx "GATE_VIA $finding" "$work/bad.out" || { echo "FAIL gate_vias bad: $finding not named"; failed=1; }
+done
 exit $failed

@@ -231,7 +231,7 @@ result and may be a link to a cache folder.
 | `make ci` | the test command: model tests, the counter saturation bench, the router-via check of `make gatevias` on three small layouts (`tests/gate_vias`), `signoff run signoff/gfpm.toml --only lock,design,bench,coverage,mutants`, the flow to detailed placement, the floorplan and placed-database checks, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages, each redone only when the content of its inputs changes |
 | `make check`, `make timing` | floorplan and scan targets, and placed timing per mode |
-| `make cts`, `make grt`, `make route`, `make eco`, `make pins`, `make scanclk`, `make alone`, `make gatevias`, `make final` | clock tree, resistance-aware global routing with slew and setup repair, detailed routing, repair after routing (passes judged at SS, TT and FF), register file clock pins near their limit fed from higher in their tree, scan clock delay chains ahead of the divided trees, hold repair at SS and then FF each read alone, router vias beside a cell's own V1 cut listed (`flow/gate_vias.py`) and their nets routed again under V1 obstructions, then judged at SS, TT and FF, GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make pins`, `make scanclk`, `make alone`, `make gatevias`, `make final` | clock tree, resistance-aware global routing with slew and setup repair, detailed routing, repair after routing (passes judged at SS, TT and FF), register file clock pins near their limit fed from higher in their tree, scan clock delay chains ahead of the divided trees, hold repair at SS and then FF each read alone, router vias beside a cell's own V1 cut (diagonal closer than 23 nm corner to corner, V1.S.2, or in line closer than 18 nm) listed (`flow/gate_vias.py`) and their nets routed again under V1 obstructions, up to three rounds, then judged at SS, TT and FF, GDS |
 | `make views` | hand-off views in `build/flow/views/base`: GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, stand-alone SDC of both modes checked against the sources, the cross-ratio skew report at SS and FF with its summary, and a manifest |
 | `make signoff` | every stage from synthesis to GDS and views, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) and the project's own checks (clock insertion, skew and cross-ratio pairs per mode and corner, SLVT share, scan shift through every chain, four-state reset, counter saturation) |
 | `make gates` | gated against free registers of the built tree at SS and FF (`scripts/gate_tree.tcl`) |
