@@ -36,7 +36,9 @@ cts`` on a placement of the fixed outline, and their slack is the hold step's
 after the tree; G16 to G18 changed G15's tree after its root delay. G19 is
 ``make cts`` of commit 16717ac on 8 threads on that placement, its slack the
 hold step's after the tree. Run B24 is ``make signoff`` of commit 16717ac on
-12 threads in a clean clone; it gives sign-off's figures (record B24).
+12 threads in a clean clone; it gives sign-off's figures (record B24). Run
+B25 is ``make signoff`` of commit 4c89008 on 12 threads in a clean clone
+(record B25).
 
 The table below lists every run that decided something.
 
@@ -97,6 +99,7 @@ G17   cts     12           n/a          n/a           n/a        n/a       n/a  
 G18   cts     12           n/a          n/a           n/a        n/a       n/a      n/a         b23_gated_routed.rst
 G19   cts     12           -1.3         n/a           +3.4       n/a       n/a      n/a         b23_gated_routed.rst
 B24   final   12           +13.9        0             +4.5 FF    0         2        11,530      b24_gated_signoff.rst
+B25   final   12           +13.9        0             +4.5 FF    0         2        11,530      b25_gate_via_check.rst
 ====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
 The picture ``routed_b21.png`` shows run B21, release 1.2, whose cells are
