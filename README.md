@@ -39,7 +39,13 @@ of 30 and 19 of 20 mutants, gatesim, equiv, rtl, structure, scan shift, the
 four-state reset and counter saturation benches. Power at the workload is
 81.40 mW (release 1.2: 88.91 mW), and standard-cell power 22.14 mW against
 29.66 mW, 25.4% less, within the specification's 25% target (22.24 mW).
-Commits after 16717ac change records, documents and comments only. The one
+Commits after 16717ac change records, documents and comments, and add the
+gate via stage after the hold repair (`make gatevias`, commits 4c89008 and
+29c9af1), which routes such vias' nets again. Run B25 of 4c89008 failed drc
+on the same two markers, since the stage's check then missed diagonal pairs
+(record [runs/b25_gate_via_check.rst](runs/b25_gate_via_check.rst)); the
+stage of 29c9af1 moved B25's three such vias on its layout, with hold at FF
++3.7 ps after it, and no sign-off run of 29c9af1 has finished yet. The one
 open item stands in `signoff/pending`. Release 1.2 below is the released
 block, and its commit 4446327 builds as it did.
 
