@@ -88,3 +88,10 @@ and clk_quarter unchanged (+10.01), and scan_clk +4.53 to +3.67 ps (input
 pkt_data[62] to u_pkt_intake.store[200]). The scan_clk endpoint is sign-off's
 worst hold endpoint of B24 and B25 (+4.529 ps); its data arrival fell by
 0.86 ps. Hold stays met at every corner.
+
+``make final NUM_CORES=3`` then made the final database and GDS from the
+stage's result in the same clone (its gate via stamp written by hand, since
+the stage had run outside the stamp), and ``signoff run --only drc`` on it
+passed with the default draw and with ``--seed 2`` and ``--seed 3``, each on
+59 of the die's 294 windows: no V1.S.2 marker and no other judged rule.
+These are probes on B25's build, not a sign-off run of 29c9af1.
