@@ -1094,7 +1094,9 @@ B21's placement the clusters of 20 registers within 20 um give about 670 to
 750 copies, for an estimated 20.7 to 21.4 mW with the read side gated and
 about 0.3 mW more without it, and the target holds below about 970 copies.
 The flow prints the copy count, and the muxes removed from most of the gated
-flops leave the logic area.
+flops leave the logic area. Release 2.0 (run B26) measures 22.14 mW with 674
+copies, 25.4% below release 1.2, and a standard-cell area after synthesis of
+9,037 um2 against 9,722 um2.
 
 12 Scan
 =======

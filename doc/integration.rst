@@ -292,9 +292,8 @@ shift  1          1        scan_clk (10 ns) on all three trees, dividers
                            bypassed, clk_core stopped
 =====  =========  =======  ===============================================
 
-At the head of the main branch (release 2.0 in progress, not yet signed off),
-scan_en also drives the test enable of every clock gate, so in shift mode
-every gated register takes scan_clk, as in release 1.2.
+In release 2.0, scan_en also drives the test enable of every clock gate, so in
+shift mode every gated register takes scan_clk, as in release 1.2.
 
 The scan flops are SDFH cells, which have only an inverting output (QN), and each
 flop's QN drives the next flop's scan input. A chain of L flops therefore returns

@@ -38,7 +38,8 @@ after the tree; G16 to G18 changed G15's tree after its root delay. G19 is
 hold step's after the tree. Run B24 is ``make signoff`` of commit 16717ac on
 12 threads in a clean clone; it gives sign-off's figures (record B24). Run
 B25 is ``make signoff`` of commit 4c89008 on 12 threads in a clean clone
-(record B25).
+(record B25). Run B26 is ``make signoff`` of commit 29c9af1 on 12 threads in
+a clean clone, release 2.0 (record B26).
 
 The table below lists every run that decided something.
 
@@ -100,9 +101,12 @@ G18   cts     12           n/a          n/a           n/a        n/a       n/a  
 G19   cts     12           -1.3         n/a           +3.4       n/a       n/a      n/a         b23_gated_routed.rst
 B24   final   12           +13.9        0             +4.5 FF    0         2        11,530      b24_gated_signoff.rst
 B25   final   12           +13.9        0             +4.5 FF    0         2        11,530      b25_gate_via_check.rst
+B26   final   12           +13.9        0             +3.7 FF    0         0        11,530      b26_release_2_0.rst
 ====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
-The picture ``routed_b21.png`` shows run B21, release 1.2, whose cells are
+The picture ``routed_b24.png`` shows run B24, and run B26, release 2.0,
+too: the picture written from B26's final database is byte for byte B24's.
+``routed_b21.png`` shows run B21, release 1.2, whose cells are
 those of release 1.1 (run B20, whose picture it replaces) with 14 chain
 buffers added and two more hold cells, ``routed_b16.png`` run B16, ``routed_b13.png`` run B13 and ``routed_b11.png`` run B11,
 release 1.0 (all four have the placement of B11).

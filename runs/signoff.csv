@@ -1,17 +1,17 @@
 name,figure,value
 gfpm,bench_carried_gbps,53.605
 gfpm,bench_cycles,29477
-gfpm,cell_area_um2,11605
+gfpm,cell_area_um2,11530.2
 gfpm,core_area_um2,25485.6
 gfpm,die_area_um2,26880
 gfpm,excepted_endpoints,1048
 gfpm,exceptions,14
-gfpm,hold_slack_ns,0.003669
+gfpm,hold_slack_ns,0.00367
 gfpm,max_delays_ns,16.587
 gfpm,multicycles,5
 gfpm,period_ns,0.94118
-gfpm,power_mw,88.9138
-gfpm,setup_slack_ns,0.009598
-gfpm,synth_cells,73486
-gfpm,timed_endpoints,56910
-gfpm,wire_length_um,628886
+gfpm,power_mw,81.3992
+gfpm,setup_slack_ns,0.013902
+gfpm,synth_cells,65331
+gfpm,timed_endpoints,58258
+gfpm,wire_length_um,594005
