@@ -15,8 +15,9 @@ implementation. Rows I16 and I17 give the surviving mutants of sign-off's draw,
 which change no output, and row I22 one from another draw that no run within
 the interface specification can reach. Rows I23 to I26 are the findings of a
 review of the clock-gating plan (specification, section 11.1) by a reviewer
-who had no part in it, before its RTL, and row I27 gives the surviving
-mutants of the gated RTL. The specification and the interface
+who had no part in it, before its RTL, row I27 gives the surviving
+mutants of the gated RTL, and row I28 a layout fault of the gated design
+found by sign-off's DRC. The specification and the interface
 specification state the design after all of them.
 
 A testbench run that covers a row is named by its ``+test=`` name, with what it
@@ -680,3 +681,22 @@ that led to it.
        (configuration read back after a reset) and frames (oversize drops)
        do the same on channel 7 only.
      - Listed, not covered.
+   * - I28
+     - Router vias beside a clock gate's own V1 cut. The kit's integrated
+       clock gate carries six V1 cuts on its clock input, and the detailed
+       router put its own VIA12 on the same M1 finger, 4 to 10 nm in x and
+       18 nm in y from one of them, 18.4 to 20.6 nm corner to corner: a
+       V1.S.2 marker of sign-off's DRC (23 nm) that the router does not
+       count. One gate copy had it in run B23 and three in runs B24 and B25,
+       two of them in windows that sign-off's deck sampled.
+     - serious
+     - A stage after the hold repair (``make gatevias``) lists each router V1
+       cut diagonal to a cell's own cut closer than 23 nm, or in line with
+       one closer than the tech LEF's 18 nm, routes the listed nets again
+       under V1 obstructions on those cuts, in up to three rounds, and judges
+       the result at SS, TT and FF (specification, section 13; records B25
+       and B26). Its first form used the 18 nm alone and found none of the
+       diagonal pairs (run B25).
+     - tests/gate_vias in ``make ci`` (a touching and a diagonal pair found,
+       an in-line 18 nm and a 23.4 nm diagonal pair not); run B26: three
+       vias moved in one round, none left, sign-off's drc passes.
