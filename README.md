@@ -31,8 +31,9 @@ PASS gfpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults`. The record is [runs/b26_release_2_0.rst](runs/b26_release_2_0.rst),
 the sign-off excerpt [runs/b26_signoff.txt](runs/b26_signoff.txt), the skew
 summary [runs/b26_skew_summary.rst](runs/b26_skew_summary.rst).
-`signoff/pending` lists nothing. Commits after 29c9af1 change records,
-documents and the pending list only.
+No item is pending, so the repository holds no `signoff/pending`. Commits
+after 29c9af1 change records and documents only, and remove the pending
+list.
 
 Release 2.0 has release 1.2's function, ports, outline and targets, and adds:
 
