@@ -11,8 +11,9 @@ on the north edge, and the ODU mapper reads the frame streams on the east edge.
 The chip places four instances ahead of its OTN multiplexer. The behaviour is
 given in the specification (*Vercelli-GFPM GFP client mapper*) and the ports and
 registers in the interface specification (*Vercelli-GFPM ports and registers*).
-Figures below are read from the routed database of run B9 unless another source
-is named. Coordinates are in um from the south-west corner of the die.
+Figures below are read from the final database of run B26, release 2.0, unless
+another source is named. Coordinates are in um from the south-west corner of the
+die.
 
 1.1 Outline
 -----------
@@ -137,19 +138,19 @@ transfer on core edges S + 2m and the ODU port on core edges S + 4m. Each port
 budget is counted from the mean arrival of the port's clock at the block's
 registers.
 
-The insertion delays from the clk_core pin measured in run B21, release 1.2
+The insertion delays from the clk_core pin measured in run B26, release 2.0
 (func mode, sign-off's parasitics), are given below. The specification sets 350 ps for
 clk_core and 420 ps for the divided clocks at SS (specification, section 10).
-In shift mode the trees carry scan_clk, which reaches all their sinks from
-350.0 to 392.6 ps at SS and from 234.5 to 269.8 ps at FF after the scan_clk
+In shift mode the trees carry scan_clk, which in run B26 reaches all their sinks
+from 327.8 to 376.0 ps at SS and from 214.4 to 254.5 ps at FF after the scan_clk
 pin. That insertion is not held to these limits.
 
 ===========  ===================  ===================
 Clock        SS, min to max (ps)  FF, min to max (ps)
 ===========  ===================  ===================
-clk_core     316.9 to 347.9       211.7 to 237.6
-clk_half     320.2 to 336.1       201.0 to 213.0
-clk_quarter  357.3 to 400.0       233.3 to 266.5
+clk_core     299.0 to 338.6       196.2 to 230.2
+clk_half     297.2 to 328.6       183.7 to 213.0
+clk_quarter  355.4 to 394.0       231.9 to 260.4
 ===========  ===================  ===================
 
 3 Resets
@@ -270,7 +271,10 @@ register-file kit view's own internal power, about 3.7 mW per instance on the
 workload. That is above the 1.5 mW that the specification takes for each macro,
 so the figure is conservative.
 
-static drop: see the README's table for the release run
+In run B26, release 2.0, the static drop at SS is 2.57% on VDD (16.2 mV) and
+2.25% on VSS (14.2 mV). The block's power at the workload at SS is 81.40 mW in
+the same run, of which the sixteen register files take 59.26 mW, an estimate
+from their typical-only view (section 9).
 
 The block's figure starts at the feed points, so any drop in the chip grid up to
 these points adds to it.
@@ -293,7 +297,9 @@ shift  1          1        scan_clk (10 ns) on all three trees, dividers
 =====  =========  =======  ===============================================
 
 In release 2.0, scan_en also drives the test enable of every clock gate, so in
-shift mode every gated register takes scan_clk, as in release 1.2.
+shift mode every gated register takes scan_clk, as in release 1.2. In the final
+netlist of run B26 the test enable of each of the 674 gate copies is driven from
+scan_en through buffers only.
 
 The scan flops are SDFH cells, which have only an inverting output (QN), and each
 flop's QN drives the next flop's scan input. A chain of L flops therefore returns
@@ -301,9 +307,12 @@ at its scan_out the bit that entered L scan_clk cycles earlier, inverted when L 
 odd. The scan port buffers do not invert. In shift mode the functional outputs
 toggle with the chain contents.
 
-The chains of run B9 are listed below. The lengths are those of the chain list of
-the base build, which the scan shift simulation of run B9 traced link by link in
-the final netlist before shifting a pattern through every chain.
+The chains are listed below. Their lengths, count and inversion were read again
+on run B26 and equal those of run B9. The lengths are those of the chain list of
+the base build, which the scan shift simulation of run B26 traced link by link in
+the final netlist before shifting a pattern through every chain. In the clock
+report of run B26 every flop of a chain lies on the clock tree listed for it, and
+no flop of gfpm_clkgen or of a reset synchronizer is in a chain.
 
 ========  ===========  =====  =======
 Chains    Clock tree   Flops  Inverts
@@ -316,9 +325,12 @@ Chains    Clock tree   Flops  Inverts
 ========  ===========  =====  =======
 
 The chains hold 13,419 flops in all. In func mode a scan output shows the last
-flop of its chain. On the final netlist of run B9, scan_out[0], scan_out[1] and
-scan_out[4] to scan_out[9] stay unknown after reset, which is open, so the chip
-cannot rely on a scan output in func mode.
+flop of its chain. Each chain ends on a flop whose next state the logic reset of
+its own domain fixes (specification, section 12, Scan). In the four-state reset
+simulation of run B26 on the final netlist, with every input idle and known, all
+sixteen scan outputs were known from core cycle 7 on and stayed known through
+the 256 core cycles checked after the last reset release. That simulation checks
+that the outputs are known, not their values, and it was not run with traffic.
 
 8 Four instances
 ================
@@ -353,8 +365,9 @@ The top must supply each instance with the following:
 * scan_clk, scan_mode, scan_en and scan_in[15:0], with scan_clk held low in func
   mode and clk_core stopped in shift mode. scan_clk reaches the three root
   muxes up to 0.14 ns apart at SS, through the delay chains ahead of the
-  divided trees (specification, section 10), so scan_mode may change only
-  after scan_clk has been low for at least 0.2 ns.
+  divided trees (specification, section 10); in run B26 the chains add
+  135.4 ps (clk_half) and 60.0 ps (clk_quarter) at SS. scan_mode may
+  therefore change only after scan_clk has been low for at least 0.2 ns.
 * VDD and VSS at the feed points of section 6.
 
 9 Estimates and open items
@@ -371,8 +384,16 @@ rest on the typical model and are estimates:
   power at SS,
 * the static IR drop, which is judged at that power.
 
-Release 1.2 (run B21, one clean build at one commit) is signed off: the
-sign-off command passed every check and the project's own checks passed. The
-README's table gives its figures. It is the first release with the delay
-chains on scan_clk ahead of the divided trees (specification, section 10),
-and so with the rule on scan_mode in section 8.
+Release 2.0 (run B26, one clean build at one commit, 29c9af1) is signed off:
+the sign-off command passed every check that applies (SIGNOFF PASS, 28
+passed), the project's own checks passed, and the sign-off command under the
+release bars passed on the same build (29 passed). Its figures are in record
+B26. Release 1.2 (run B21, commit 4446327) is the previous release.
+
+Release 2.0 has release 1.2's function, ports, outline and targets, and adds
+clock gating: 107 clock gates over 7,985 of the 13,442 flops, described in the
+specification, section 11.1 (Clock gating), with 674 gate copies in the layout
+of run B26. Each gate's test enable is on scan_en, so in shift mode every gated
+flop takes scan_clk (section 7). Release 1.2 was the first release with the
+delay chains on scan_clk ahead of the divided trees (specification, section
+10), and so with the rule on scan_mode in section 8; release 2.0 keeps both.
