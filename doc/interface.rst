@@ -130,14 +130,14 @@ axi_wdata         in   32     clk_half     in 940    in 3000   write data
 axi_wstrb         in   4      clk_half     in 940    in 3000   byte strobes
 axi_bvalid        out  1      clk_half     out 940   out 3000  write response valid
 axi_bready        in   1      clk_half     in 940    in 3000   write response taken
-axi_bresp         out  2      clk_half     out 940   out 3000  always 00 (OKAY)
+axi_bresp         out  2      clk_half     out 940   out 3000  00 OKAY, 10 SLVERR (2.1)
 axi_arvalid       in   1      clk_half     in 940    in 3000   read address valid
 axi_arready       out  1      clk_half     out 940   out 3000  read address taken
 axi_araddr        in   12     clk_half     in 940    in 3000   read byte address
 axi_rvalid        out  1      clk_half     out 940   out 3000  read data valid
 axi_rready        in   1      clk_half     in 940    in 3000   read data taken
 axi_rdata         out  32     clk_half     out 940   out 3000  read data
-axi_rresp         out  2      clk_half     out 940   out 3000  always 00 (OKAY)
+axi_rresp         out  2      clk_half     out 940   out 3000  00 OKAY, 10 SLVERR (2.1)
 ================  ===  =====  ===========  ========  ========  ====================================
 
 2.5 ODU port
@@ -285,9 +285,25 @@ The AXI4-Lite slave follows the rules below.
   the clk_core logic one core cycle after the register changes.
 * axi_arready is high while no read is in progress, and the read data comes with
   axi_rvalid some cycles later. The number of cycles is not specified.
-* axi_bresp and axi_rresp are always 00 (OKAY).
 * Addresses are byte addresses and bits [1:0] are ignored. An address that is not
-  listed in section 7 reads 0, and a write to it is ignored and answered OKAY.
+  listed in section 7 reads 0, and a write to it is ignored.
+* From release 2.1 (ECO 1), a read or a write of an address that is not a
+  register of the build is answered SLVERR (10) on axi_rresp or axi_bresp. Such
+  an address is one not listed in section 7, or the address of a register of a
+  channel numbered NUM_CHANNELS or above. Every listed address of a channel
+  below NUM_CHANNELS, and ID, CHANNELS and CNT_DISCARD, are answered OKAY (00),
+  writes to ID and CHANNELS included. The response depends on the address
+  alone: the write strobes, the data and the state of the block play no part.
+  Read data stays 0 and the write is still ignored. axi_bresp[0] and
+  axi_rresp[0] stay 0.
+* axi_bresp takes the write's response at the edge at which axi_bvalid rises,
+  and axi_rresp takes the read's response at the edge at which axi_rvalid rises,
+  together with axi_rdata. Both keep that value until the next response of their
+  channel, as axi_rdata does, and both are 00 from the logic reset of
+  rst_half_n until the first response after it. The cycles of both channels
+  (ready, valid and data) are those of release 2.0, and no other output changes.
+* In release 2.0, the base of ECO 1, axi_bresp and axi_rresp are always 00
+  (OKAY), and an address that is not listed is answered OKAY.
 * Byte lanes whose axi_wstrb bit is 0 are not written. A write to a counter
   clears it when at least one strobe bit is set, whatever the data.
 
@@ -295,7 +311,23 @@ The AXI4-Lite slave follows the rules below.
 ===========
 
 The register map is given below. Channel c runs from 0 to NUM_CHANNELS - 1, and
-the registers of channels at or above NUM_CHANNELS read 0 and ignore writes.
+the registers of channels at or above NUM_CHANNELS read 0 and ignore writes. From
+release 2.1 they are answered SLVERR, as every address that the table does not
+list (section 6). The build has NUM_CHANNELS = 12, so its registers are the
+words listed below, and every other word of the 4 KB space is answered SLVERR.
+
+=====================  ==========================================
+Addresses              Registers
+=====================  ==========================================
+0x000, 0x004           ID, CHANNELS
+0x100 to 0x12C         CH_CFG[0] to CH_CFG[11]
+0x200 to 0x2BC         CNT_FRAMES[0] to CNT_VIOL[11]
+0x300                  CNT_DISCARD
+=====================  ==========================================
+
+With NUM_CHANNELS = 16 the channel registers reach 0x13C and 0x2FC, and the
+address of CNT_FRAMES[16] is that of CNT_DISCARD (0x300), which is answered
+OKAY as CNT_DISCARD.
 
 ==============  ===============  =======  ============  =============================
 Address         Name             Access   Reset         Content
@@ -419,7 +451,14 @@ the cycle, with the testbench run that checks each.
        ODU requests are answered with eight idle frames from byte 0 and the
        requested channel number.
    * - A register access for a channel numbered NUM_CHANNELS or above
-     - Reads return 0 and writes are ignored, answered OKAY.
+     - Reads return 0 and writes are ignored, answered SLVERR (release 2.0:
+       OKAY).
+   * - A register access to an address not listed in section 7
+     - Reads return 0 and writes are ignored, answered SLVERR (release 2.0:
+       OKAY).
+   * - An unmapped read and an unmapped write outstanding together
+     - Each is answered SLVERR on its own channel, in the cycles of release
+       2.0. The channels stay independent (section 9.1).
    * - clk_align moving the phase while rst_half_n or rst_quarter_n is released
      - Not allowed. The divided clocks can have short cycles, and the outcome
        is undefined until both resets have been applied again.
@@ -504,6 +543,66 @@ cases of the register port are listed below.
      - Taken and answered. Configuration and counters are kept.
      - ``resets`` (ID read during rst_core_n, CNT_DISCARD counted through both
        resets) and ``reset_minimum``
+
+9.1.1 Error responses (release 2.1, ECO 1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The cases of the error response of section 6 are listed below, for the build
+(NUM_CHANNELS = 12). A write taken at clk_half edge W has axi_bvalid and its
+axi_bresp from edge W + 1, and a read taken at edge A has axi_rvalid, axi_rdata
+and its axi_rresp from edge A + 1, as in release 2.0. The runs named are those
+of ECO 1's testbench, which is the release's testbench with the responses judged
+by this section; in it every response of the twelve runs is judged against the
+register map, and ``address_errors`` is a run of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - An unmapped read and an unmapped write outstanding together
+     - Each is answered SLVERR at its own edge, W + 1 and A + 1, whether the
+       two are taken at the same edge or apart. axi_rdata is 0. A listed
+       read outstanding with an unmapped write gets OKAY and its data, and an
+       unmapped read outstanding with a listed write leaves the write OKAY
+       and applied.
+     - ``address_errors`` (the four pairs, taken at the same edge and one edge
+       apart)
+   * - The first access after rst_half_n ends
+     - axi_bresp and axi_rresp are 00 from the logic reset. The first
+       response after it carries its own address's answer, whatever the last
+       response before the reset was. A response owed when rst_half_n falls
+       keeps its value until the logic reset, as axi_bvalid does.
+     - ``address_errors`` (an unmapped write and read answered, rst_half_n
+       applied, then a listed and an unmapped access first)
+   * - A write with strobes 0000
+     - Nothing is written and no counter is cleared. The answer follows the
+       address alone: OKAY for a listed address, SLVERR for any other.
+     - ``address_errors`` (CH_CFG[0], CNT_FRAMES[0] and 0x0FC with strobes
+       0000, then read back)
+   * - The boundary addresses of each register group
+     - OKAY: 0x000, 0x004, 0x100, 0x12C, 0x200, 0x2BC, 0x300, and 0x003 and
+       0x302 (bits [1:0] ignored). SLVERR: 0x008, 0x0FC, 0x130, 0x1FC,
+       0x2C0, 0x2FC, 0x304, 0x400, 0x500, 0xB00, 0xFFC. Every SLVERR read
+       returns 0, and every SLVERR write leaves all registers as they were.
+     - ``address_errors`` (each address read, and written with all strobes
+       set, with the listed registers read back)
+   * - The registers of channel NUM_CHANNELS (12)
+     - CH_CFG[12] (0x130), CNT_FRAMES[12] to CNT_VIOL[12] (0x2C0 to 0x2CC)
+       are answered SLVERR, read 0 and are not written; no counter is
+       cleared by them.
+     - ``address_errors``
+   * - Writes to ID and CHANNELS
+     - Answered OKAY and ignored, as in release 2.0.
+     - ``address_errors``
+   * - A listed access after an unmapped one, and the reverse
+     - Each response carries its own answer. Between responses axi_bresp and
+       axi_rresp keep the last response's value and change only at a
+       clk_half edge.
+     - ``address_errors`` and every run (responses judged against the map,
+       outputs checked to change only at clk_half edges)
 
 9.2 Configuration and channel traffic
 -------------------------------------
