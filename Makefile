@@ -118,7 +118,7 @@ gate-vias:
 
 ci:
 	@rm -f $(BUILD_DIR)/ci_results; mkdir -p $(BUILD_DIR)
-	@for step in model-test saturation gate-vias ci-signoff place check ci-placed ci-early; do \
+	@for step in model-test saturation gate-vias ci-signoff eco1-bench place check ci-placed ci-early; do \
 	    if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $(BUILD_DIR)/ci_results; \
 	    else echo "fail $$step" >> $(BUILD_DIR)/ci_results; fi; \
 	done
@@ -266,7 +266,8 @@ eco-scanclk:
 	    ODB_IN=$(abspath $(RESULTS))/5_5_clock_pins_SS.odb ODB_OUT=$(abspath $(RESULTS))/5_6_scan_clock_SS.odb
 
 # Hold at SS and then at FF, each corner read alone as the judge and sign-off
-# read it (flow/eco_alone.tcl), on the scan clock stage's result, then judged
+# read it (flow/eco_alone.tcl), on the scan clock stage's result (or ALONE_IN,
+# as ECO 1 gives it), then judged
 # at SS, TT and FF. The result is the routed database of the final stage.
 ALONE_TARGET = run RUN_SCRIPT=$(CURDIR)/flow/eco_alone.tcl ECO_SDC=constraints/gfpm_eco.sdc
 
@@ -276,7 +277,7 @@ $(STAMPS)/alone: $(STAMPS)/scanclk FORCE
 
 .PHONY: eco-alone
 eco-alone:
-	@input=$(abspath $(RESULTS))/5_6_scan_clock_SS.odb; step=7; \
+	@input=$(or $(ALONE_IN),$(abspath $(RESULTS))/5_6_scan_clock_SS.odb); step=7; \
 	for corner in SS FF; do \
 	    output=$(abspath $(RESULTS))/5_$${step}_alone_$$corner.odb; \
 	    $(ORFS) $(BACKEND_FLAGS) $(ALONE_TARGET) RUN_LOG_NAME_STEM=5_$${step}_alone_$$corner \
@@ -352,7 +353,17 @@ SIGNOFF_OUT   ?= build/signoff/gfpm
 SIGNOFF_FLAGS ?=
 OWNCHECK_ENV = ODB_FILE=$(RESULTS)/6_final.odb REPORT_DIR=build/reports
 
-signoff: $(STAMPS)/final
+# make signoff signs off release 2.0 (the base variant) and then ECO 1 on its
+# final database (flow/eco1.mk), each with the own checks, and fails at the end
+# if either did.
+.PHONY: signoff-base signoff-eco1
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-base || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || failed=1; \
+	exit $$failed
+
+signoff-base: $(STAMPS)/final
 	@mkdir -p build/reports
 	signoff run signoff/gfpm.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	    echo $$? > build/reports/signoff.rc
@@ -370,3 +381,9 @@ signoff: $(STAMPS)/final
 	NUM_CORES=$(NUM_CORES) tests/saturation/run_saturation.sh || failed=1; \
 	test "$$(cat build/reports/signoff.rc)" = 0 || failed=1; \
 	exit $$failed
+
+# -----------------------------------------------------------------------------
+# ECO 1: error response for unmapped register addresses (flow/eco1.mk)
+# -----------------------------------------------------------------------------
+
+include flow/eco1.mk

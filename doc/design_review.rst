@@ -17,8 +17,11 @@ the interface specification can reach. Rows I23 to I26 are the findings of a
 review of the clock-gating plan (specification, section 11.1) by a reviewer
 who had no part in it, before its RTL, row I27 gives the surviving
 mutants of the gated RTL, and row I28 a layout fault of the gated design
-found by sign-off's DRC. The specification and the interface
-specification state the design after all of them.
+found by sign-off's DRC. Rows I29 to I33 are the findings of a review of
+ECO 1's plan (specification, section 14) by a reviewer who had no part in it;
+the review read a first form of the ECO's script too, which was written
+alongside the plan. The specification and the interface specification state
+the design after all of them.
 
 A testbench run that covers a row is named by its ``+test=`` name, with what it
 does for that row in parentheses. Other checks are named by their script or by
@@ -700,3 +703,55 @@ that led to it.
      - tests/gate_vias in ``make ci`` (a touching and a diagonal pair found,
        an in-line 18 nm and a 23.4 nm diagonal pair not); run B26: three
        vias moved in one round, none left, sign-off's drc passes.
+   * - I29
+     - ECO 1's plan left the scan chains of the integration notes as they
+       were. The new registers go into chain 11 ahead of
+       ``u_regs.axi_bvalid`` and into chain 12 ahead of
+       ``u_regs.axi_rvalid``, so both chains grow from 804 to 805 flops and
+       invert: a pattern built from the notes' chain table of release 2.0
+       fails on scan_out[11] and scan_out[12].
+     - moderate
+     - The plan (specification, section 14.2) names both chains, the
+       positions and the new totals (13,421 scan flops of 13,444), and the
+       integration notes give release 2.1's chain table.
+     - The scan shift check on ECO 1's netlist with the variant's chain list
+       (make signoff-eco1).
+   * - I30
+     - The plan named ``write_apply`` and ``read_pending`` through two cells
+       as the shortest new paths. Three go through one cell:
+       ``u_rst_half.reset`` to ``write_error`` (OA211), and ``read_pending``
+       and ``read_error`` to ``read_error`` (AOI211).
+     - minor
+     - Section 14.2 lists the one-cell paths; the hold stages judge every
+       path whatever the plan names.
+     - scripts/eco1_paths.tcl at FF in both modes on ECO 1's database, and
+       sign-off's hold.
+   * - I31
+     - The plan gave four to six cells from the word registers to a flag and
+       about 100 ps from a flag's clock to its port "as axi_bvalid does".
+       The cone has three to seven cells; axi_bvalid's path has a hold cell
+       more, and the comparable output, axi_arready (QN, inverter, port
+       buffer), takes about 190 to 230 ps at SS in run B26 (output setup
+       slack 721.5 ps).
+     - wording
+     - Section 14.2 gives the cone depth and axi_arready's figures.
+     - Sign-off's port budgets on ECO 1's layout; scripts/eco1_paths.tcl.
+   * - I32
+     - The placement statement put all new logic at x 127 to 145 um. The
+       read flag's logic reaches ``read_pending`` at x 160 um and the flag
+       at x 184 um, and the reset branch is joined at ``u_rst_half.reset``
+       (x 89 um), so three nets run 40 to 55 um.
+     - minor
+     - Section 14.2 states the three nets and their setup margin. Joining
+       a buffered copy of the reset nearer the port was not taken: the
+       paths have more than 1.3 ns of setup slack at SS.
+     - The edit's placement log and scripts/eco1_paths.tcl at SS.
+   * - I33
+     - Three statements of the plan did not match the design: the word,
+       data and strobe registers of the port have no reset; the flags' leaf
+       nets have 10 and 12 flops, not about 20; and axi_bresp[0] and
+       axi_rresp[0] are driven by tie cells, not port buffers.
+     - wording
+     - Section 14.1 and 14.2 corrected.
+     - None needed.
+

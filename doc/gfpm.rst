@@ -1185,3 +1185,125 @@ the workload test (record P3).
 A target that is not yet met is listed in signoff/pending with its figure.
 fakeregfile_128x64 has a typical-only timing model, used at every corner with a
 10% derate, so figures that depend on it are estimates.
+
+14 ECO 1: error response of the register port
+==============================================
+
+Release 2.1 is release 2.0 with ECO 1, a late change made on release 2.0's final
+database. The register port answers SLVERR (10) for an address that is not a
+register of the build, and OKAY for every listed one, as the interface
+specification, section 6, states, with the cases to the cycle in its section
+9.1.1. The response cycles stay those of release 2.0, and no other output
+changes. rtl/, tb/, the test cases, the constraints and the flow of release 2.0
+stay as they are: the change is a set of patches in eco/eco1 that make applies
+to a copy under build/eco1/src (``make eco1-src``).
+
+14.1 Logic
+----------
+
+Two registers are added to gfpm_regs, both on clk_half and cleared by the
+clk_half logic reset (u_rst_half), as the port's ready, valid and data
+registers are (the word, data and strobe registers of the port have no
+reset):
+
+* ``write_error`` takes, when ``write_apply`` is high, the decode of the written
+  word (``write_word``, address bits [11:2]) against the register map, on the
+  edge at which axi_bvalid rises. It drives axi_bresp[1].
+* ``read_error`` takes, when ``read_pending`` is high, the same decode of
+  ``read_word``, on the edge at which axi_rvalid rises and axi_rdata is taken.
+  It drives axi_rresp[1].
+
+Both keep their value until the next response of their channel. axi_bresp[0]
+and axi_rresp[0] stay tied low. The word registers do not change while their
+response is owed, since a new address is taken only when no response is
+pending or it is taken at that edge (interface specification, section 6), so
+the flags follow the address of their own response.
+
+14.2 Plan of the change on the layout
+-------------------------------------
+
+The patched RTL is synthesized by the base flow (``make eco1-synth``) and is the
+reference of sign-off's equivalence check. flow/eco1_cone.tcl walks back in
+that netlist from the D pin of each new register, and from the two changed
+ports, to the first register on every path, and passes through the netlist's
+buffers. flow/eco1.tcl then rebuilds that logic in release 2.0's final database,
+finding every connection by register, net and port name:
+
+* Cells added, 33: the two registers as SDFHx1_ASAP7_75t_L, the master of the
+  register beside which each stands; 29 cells of their logic as the
+  synthesized netlist has them (nine inverters, six two- and three-input AND,
+  one NAND2, one OR3 and twelve AND-OR and OR-AND cells); and a BUFx2 port
+  buffer on each changed port, as every output that logic drives has
+  (axi_bresp[0] and axi_rresp[0] stay on their tie cells). The hold
+  stages may add delay cells on the new paths; up to seven are allowed for
+  in the plan, so 40 cells in all.
+* Cells removed, 2: the TIELOx1 cells that held axi_bresp[1] and axi_rresp[1]
+  low. No other cell of release 2.0 is removed, moved or resized by the edit.
+* Placement: each new cell starts at the mean of the cells it joins (on a new
+  net all of them, on a net of release 2.0 its driver only), which puts the
+  logic beside the word registers of the port in the north band (x 127 to
+  145 um, y 120 to 128 um in run B26). Each new register starts on its
+  neighbour, ``u_regs.axi_bvalid`` or ``u_regs.axi_rvalid``, and each port
+  buffer 2 um below its pin (axi_bresp[1] at x 151.5 um and axi_rresp[1] at x
+  184.6 um on the north edge). The legalizer moves only the new cells, with a
+  site clear on each side where it can (flow/eco_common.tcl). Three nets run
+  40 to 55 um: from ``read_pending`` (x 160 um) and the read decode to
+  ``read_error`` beside ``u_regs.axi_rvalid`` (x 184 um), and the new branch
+  of the clk_half reset from ``u_rst_half.reset`` (x 89 um), whose QN net
+  already has 12 loads; the paths on them have more than 1.3 ns of setup
+  slack at SS in run B26.
+* Nets: 23 nets of release 2.0 gain a load (the QN nets of the twenty word
+  registers, of ``write_apply`` and ``read_pending``, and of the clk_half reset
+  register); two clk_half leaf nets and two scan-enable nets gain a load; the
+  two scan links into the neighbours are split; the two port nets change
+  driver; and about 33 nets are new. About 65 nets lose their wires and are
+  routed again, globally in incremental mode and then by a detailed route of
+  the open nets, which may also move wires of neighbouring nets.
+* Clocks: each new register takes its neighbour's clock net, a leaf of the
+  clk_half tree, so its arrival is the neighbour's within the leaf's wire
+  delay. Both neighbours drive register-port outputs, so the spread of the
+  port registers' arrivals is kept. The two leaves have 10 and 12 flops in
+  run B26, and one SDFHx1 clock pin more (0.46 fF at SS) adds well under 1 ps
+  at their other sinks. The read flag's leaf, clknet_4_11, holds the latest
+  clk_half arrival of run B26 (328.6 ps at SS). No path of
+  the change crosses between clock ratios, so the cross-ratio pairs are those
+  of release 2.0.
+* Scan: each new register is stitched into its neighbour's clk_half chain just
+  ahead of the neighbour (the neighbour's scan input now comes from the new
+  register). In run B26's chain list ``write_error`` goes into chain 11
+  between ``u_regs.write_strb[3]`` and ``u_regs.axi_bvalid`` (positions 618
+  and 619), and ``read_error`` into chain 12 between ``u_regs.axi_rdata[28]``
+  and ``u_regs.axi_rvalid`` (700 and 701). Chains 11 and 12 grow from 804 to
+  805 flops and so invert, chain 10 stays at 804, and the block has 13,421
+  scan flops of 13,444 flops. The script writes the chain list of the
+  variant, which the scan shift check reads, and the integration notes give
+  the chains of release 2.1. The shift paths into and out of the new
+  registers are repaired for hold with the rest in the hold stages.
+* Resets: the flags are cleared by rst_half_n's logic reset only, synchronously,
+  and rst_core_n and rst_quarter_n leave them as they are, as they leave the
+  rest of the port. The four-state reset simulation runs on ECO 1's netlist.
+* Timing at SS and FF against the register port's budgets (940 ps each way on
+  clk_half, interface specification, section 2): the paths from the word
+  registers to a flag have a whole clk_half period (1,882 ps) for three to
+  seven cells. A flag reaches its port through QN, an inverter and the port
+  buffer, the stages of axi_arready, whose output setup slack at SS in run
+  B26 is 721.5 ps (about 190 to 230 ps from clock to port); its output hold
+  at FF is +65.9 ps in func and +72.1 ps in shift mode, on the write flag's
+  leaf. No new cell is fed by an input port, so the change adds no input
+  path. The shortest new paths go through one cell: ``u_rst_half.reset`` to
+  ``write_error`` (OA211), and ``read_pending`` and ``read_error`` itself to
+  ``read_error`` (AOI211); the ``write_apply`` paths have two cells. They
+  and the scan links are judged for hold at SS and FF after the edit, and the
+  hold stages repair a miss with a 5 ps margin, as in the base flow.
+  scripts/eco1_paths.tcl lists every path into and out of the new registers
+  at each mode and corner on the final database.
+
+The flow variant eco1 (flow/eco1.mk) runs ``eco1-edit`` on the base's
+6_final.odb, then the base's later stages as they apply: hold at SS and then
+FF (flow/eco_alone.tcl), the gate via stage (flow/gate_vias.tcl), the final
+report, the GDS and the views. signoff/gfpm_eco1.toml runs every check of
+signoff/gfpm.toml on the patched RTL and bench and on ECO 1's layout, with a
+[frozen] table on release 2.0's final database that keeps placement, pins, pin
+order, outline and ports, and the plan's bounds as goals: no cell moved, at
+most the two tie cells removed, at most 80 cells added and 130 nets routed
+again (twice the plan's counts).

@@ -3,7 +3,10 @@
 # Placement picture of the block, coloured by unit
 # =============================================================================
 #
-# openroad -python -exit scripts/layout_picture.py DATABASE PICTURE.png
+# openroad -python -exit scripts/layout_picture.py DATABASE PICTURE.png [PREFIXES]
+#
+# PREFIXES, a comma-separated list of cell name prefixes, marks those cells in
+# magenta with a ring 3 um out (the cells of an ECO).
 
 import struct
 import sys
@@ -33,6 +36,8 @@ OTHER_COLOUR = (200, 200, 200)
 MACRO_COLOUR = (90, 90, 90)
 BACKGROUND = (255, 255, 255)
 CORE_EDGE = (0, 0, 0)
+MARK_COLOUR = (230, 0, 230)
+MARK_RING_UM = 3
 
 
 def unit_of(name):
@@ -59,8 +64,9 @@ def write_png(path, width, height, rows):
         handle.write(chunk(b"IEND", b""))
 
 
-if len(sys.argv) != 3:
-    sys.exit("usage: layout_picture.py DATABASE PICTURE.png")
+if len(sys.argv) not in (3, 4):
+    sys.exit("usage: layout_picture.py DATABASE PICTURE.png [PREFIXES]")
+mark_prefixes = tuple(p for p in sys.argv[3].split(",") if p) if len(sys.argv) == 4 else ()
 
 database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
@@ -103,8 +109,22 @@ for instance in block.getInsts():
 
 fill(core, CORE_EDGE, outline=True)
 
+# Marked cells on top, each with a ring
+marked = 0
+for instance in block.getInsts():
+    if not mark_prefixes or not instance.getName().startswith(mark_prefixes) or not instance.isPlaced():
+        continue
+    box = instance.getBBox()
+    fill(box, MARK_COLOUR)
+    ring = odb.Rect(box.xMin() - MARK_RING_UM * units, box.yMin() - MARK_RING_UM * units,
+                    box.xMax() + MARK_RING_UM * units, box.yMax() + MARK_RING_UM * units)
+    fill(ring, MARK_COLOUR, outline=True)
+    marked += 1
+if mark_prefixes and marked == 0:
+    sys.exit("layout_picture: no cell named " + ", ".join(mark_prefixes) + "... in " + sys.argv[1])
+
 if placed == 0:
     sys.exit("layout_picture: no placed standard cell in " + sys.argv[1])
 
 write_png(sys.argv[2], width, height, [[value for pixel in row for value in pixel] for row in image])
-print(f"layout_picture: {placed} cells, {width} x {height} pixels, {sys.argv[2]}")
+print(f"layout_picture: {placed} cells, {marked} marked, {width} x {height} pixels, {sys.argv[2]}")
