@@ -552,8 +552,9 @@ The cases of the error response of section 6 are listed below, for the build
 axi_bresp from edge W + 1, and a read taken at edge A has axi_rvalid, axi_rdata
 and its axi_rresp from edge A + 1, as in release 2.0. The runs named are those
 of ECO 1's testbench, which is the release's testbench with the responses judged
-by this section; in it every response of the twelve runs is judged against the
-register map, and ``address_errors`` is a run of its own.
+by this section: in it every response of the twelve runs is judged against the
+register map, and the ``axi`` run ends with an address-error part that works
+through the cases below with a master of its own.
 
 .. list-table::
    :header-rows: 1
@@ -568,40 +569,40 @@ register map, and ``address_errors`` is a run of its own.
        read outstanding with an unmapped write gets OKAY and its data, and an
        unmapped read outstanding with a listed write leaves the write OKAY
        and applied.
-     - ``address_errors`` (the four pairs, taken at the same edge and one edge
+     - ``axi``, address-error part (the four pairs, taken at the same edge and one edge
        apart)
    * - The first access after rst_half_n ends
      - axi_bresp and axi_rresp are 00 from the logic reset. The first
        response after it carries its own address's answer, whatever the last
        response before the reset was. A response owed when rst_half_n falls
        keeps its value until the logic reset, as axi_bvalid does.
-     - ``address_errors`` (an unmapped write and read answered, rst_half_n
+     - ``axi``, address-error part (an unmapped write and read answered, rst_half_n
        applied, then a listed and an unmapped access first)
    * - A write with strobes 0000
      - Nothing is written and no counter is cleared. The answer follows the
        address alone: OKAY for a listed address, SLVERR for any other.
-     - ``address_errors`` (CH_CFG[0], CNT_FRAMES[0] and 0x0FC with strobes
+     - ``axi``, address-error part (CH_CFG[0], CNT_FRAMES[0] and 0x0FC with strobes
        0000, then read back)
    * - The boundary addresses of each register group
      - OKAY: 0x000, 0x004, 0x100, 0x12C, 0x200, 0x2BC, 0x300, and 0x003 and
        0x302 (bits [1:0] ignored). SLVERR: 0x008, 0x0FC, 0x130, 0x1FC,
        0x2C0, 0x2FC, 0x304, 0x400, 0x500, 0xB00, 0xFFC. Every SLVERR read
        returns 0, and every SLVERR write leaves all registers as they were.
-     - ``address_errors`` (each address read, and written with all strobes
+     - ``axi``, address-error part (each address read, and written with all strobes
        set, with the listed registers read back)
    * - The registers of channel NUM_CHANNELS (12)
      - CH_CFG[12] (0x130), CNT_FRAMES[12] to CNT_VIOL[12] (0x2C0 to 0x2CC)
        are answered SLVERR, read 0 and are not written; no counter is
        cleared by them.
-     - ``address_errors``
+     - ``axi``, address-error part
    * - Writes to ID and CHANNELS
      - Answered OKAY and ignored, as in release 2.0.
-     - ``address_errors``
+     - ``axi``, address-error part
    * - A listed access after an unmapped one, and the reverse
      - Each response carries its own answer. Between responses axi_bresp and
        axi_rresp keep the last response's value and change only at a
        clk_half edge.
-     - ``address_errors`` and every run (responses judged against the map,
+     - ``axi``, address-error part, and every run (responses judged against the map,
        outputs checked to change only at clk_half edges)
 
 9.2 Configuration and channel traffic

@@ -15,7 +15,7 @@ variant = "eco1"
 base    = "base"
 
 [files]
-synth = "build/eco1/synth/1_2_yosys.v"
+synth = "build/flow/results/asap7/gfpm/$variant/1_2_yosys.v"
 odb   = "build/flow/results/asap7/gfpm/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/gfpm/$variant/6_final.gds"
 
