@@ -1222,8 +1222,8 @@ the flags follow the address of their own response.
 14.2 Plan of the change on the layout
 -------------------------------------
 
-The patched RTL is synthesized by the base flow (``make eco1-synth``) and is the
-reference of sign-off's equivalence check. flow/eco1_cone.tcl walks back in
+The patched RTL is synthesized by the base flow (``make eco1-synth``).
+flow/eco1_cone.tcl walks back in
 that netlist from the D pin of each new register, and from the two changed
 ports, to the first register on every path, and passes through the netlist's
 buffers. flow/eco1.tcl then rebuilds that logic in release 2.0's final database,
@@ -1297,6 +1297,19 @@ finding every connection by register, net and port name:
   hold stages repair a miss with a 5 ps margin, as in the base flow.
   scripts/eco1_paths.tcl lists every path into and out of the new registers
   at each mode and corner on the final database.
+
+The reference of sign-off's equivalence check is release 2.0's synthesized
+netlist with the same logic grafted in by flow/eco1_reference.tcl: the new
+registers as synthesized (without scan) on their neighbours' clock nets, the
+listed cells, and each changed port's buffer fed from the new logic in place of
+the tie net. The patched RTL's own synthesis is not used as that reference,
+because synthesis maps logic that ECO 1 does not touch differently when
+anything in the block changes: against it, sign-off's equivalence check of
+ECO 1's layout left ten next-state functions undecided, all of CRC registers
+of u_pkt_intake and u_sb_builder (run E1), while against the grafted netlist
+it decides every register. Sign-off's rtl check compares the layout with the
+patched RTL itself, by proof and, for the CRC registers as in release 2.0,
+over random cycles.
 
 The flow variant eco1 (flow/eco1.mk) runs ``eco1-edit`` on the base's
 6_final.odb, then the base's later stages as they apply: hold at SS and then

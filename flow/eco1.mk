@@ -44,7 +44,7 @@ ECO1_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD_DIR)) FLOW_VARIANT=eco1 \
     NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(BACKEND_FLAGS)
 
-ECO1_EDIT_INPUTS = $(SETTINGS) flow/backend.mk flow/eco1.tcl flow/eco1_cone.tcl \
+ECO1_EDIT_INPUTS = $(SETTINGS) flow/backend.mk flow/eco1.tcl flow/eco1_cone.tcl flow/eco1_reference.tcl \
                    flow/eco_common.tcl flow/eco_route.tcl flow/route.tcl
 
 # Synthesis of the patched RTL with the base flow: the reference of equiv,
@@ -54,19 +54,25 @@ eco1-synth: eco1-src
 	@$(ECO1_MAKE) synth VERILOG_FILES="$(abspath $(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)))"
 
 # The edit on the base's final database (flow/eco1.tcl), which make final
-# builds; its content enters the hash
+# builds; its content enters the hash. The same logic grafted into the base's
+# synthesized netlist is the reference of sign-off's equivalence check
+# (flow/eco1_reference.tcl).
 eco1-edit: eco1-synth
 	@mkdir -p $(ECO1_STAMPS)
 	@for file in 6_final.odb scan_chains.txt 5_route.sdc; do \
 	    test -s $(ECO1_BASE_RESULTS)/$$file || { echo "eco1-edit: no $(ECO1_BASE_RESULTS)/$$file (make final first)"; exit 1; }; \
 	done
-	@hash=$$(cat $(ECO1_EDIT_INPUTS) $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_BASE_RESULTS)/6_final.odb \
+	@hash=$$(cat $(ECO1_EDIT_INPUTS) $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_BASE_RESULTS)/1_2_yosys.v $(ECO1_BASE_RESULTS)/6_final.odb \
 	    $(ECO1_BASE_RESULTS)/scan_chains.txt | sha256sum | cut -c1-32)$$(echo '$(ECO1_REGISTERS) $(ECO1_PORTS) $(ECO1_BESIDE)' | sha256sum | cut -c1-8); \
 	if [ "$$hash" = "$$(cat $(ECO1_STAMPS)/edit 2>/dev/null)" ]; then echo "eco1-edit: up to date"; exit 0; fi; \
 	rm -f $(ECO1_STAMPS)/edit; \
 	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_cone.tcl RUN_LOG_NAME_STEM=5_5_eco1_cone \
 	    ECO1_NETLIST=$(abspath $(ECO1_RESULTS))/1_2_yosys.v ECO1_CONE=$(abspath $(ECO1_RESULTS))/eco1_cone.txt \
 	    ECO1_REGISTERS="$(ECO1_REGISTERS)" ECO1_PORTS="$(ECO1_PORTS)" || exit 1; \
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_reference.tcl RUN_LOG_NAME_STEM=5_5_eco1_reference \
+	    ECO1_BASE_NETLIST=$(abspath $(ECO1_BASE_RESULTS))/1_2_yosys.v ECO1_CONE=$(abspath $(ECO1_RESULTS))/eco1_cone.txt \
+	    ECO1_BESIDE="$(ECO1_BESIDE)" ECO1_REFERENCE=$(abspath $(ECO1_RESULTS))/1_2_eco1_reference.v || exit 1; \
+	test -s $(ECO1_RESULTS)/1_2_eco1_reference.v || { echo "eco1-edit: no reference netlist written"; exit 1; }; \
 	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_6_eco1 \
 	    ODB_IN=$(abspath $(ECO1_BASE_RESULTS))/6_final.odb ODB_OUT=$(abspath $(ECO1_RESULTS))/5_6_eco1.odb \
 	    ECO1_CONE=$(abspath $(ECO1_RESULTS))/eco1_cone.txt ECO1_BESIDE="$(ECO1_BESIDE)" \

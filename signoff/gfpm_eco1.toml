@@ -4,7 +4,11 @@
 # =============================================================================
 # Every check of gfpm.toml runs here too, on the patched RTL and bench (a copy
 # under build/eco1/src, made by make eco1-src) and on ECO 1's layout. files.synth
-# is the patched RTL synthesized by the base flow, the reference of equiv.
+# is release 2.0's synthesized netlist with ECO 1's logic, taken from the
+# patched RTL's synthesis, grafted in (flow/eco1_reference.tcl). The patched
+# RTL's own synthesis maps untouched CRC logic differently, and equiv against
+# it left ten registers undecided in run E1 (specification, section 14.2);
+# the rtl check compares the layout with the patched RTL itself.
 include = "signoff/gfpm.limits.toml"
 name    = "gfpm_eco1"
 design  = "eco/eco1/design.json"
@@ -15,7 +19,7 @@ variant = "eco1"
 base    = "base"
 
 [files]
-synth = "build/flow/results/asap7/gfpm/$variant/1_2_yosys.v"
+synth = "build/flow/results/asap7/gfpm/$variant/1_2_eco1_reference.v"
 odb   = "build/flow/results/asap7/gfpm/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/gfpm/$variant/6_final.gds"
 
