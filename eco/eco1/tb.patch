@@ -187,7 +187,7 @@
    endtask
  
    // A clearing write lands while discard events arrive on every core cycle;
-@@ -2559,6 +2671,498 @@
+@@ -2559,6 +2671,545 @@
    endtask
  
    // ===========================================================================
@@ -432,22 +432,29 @@
 +      directed_read(listed_words[i], RESP_OKAY, register_image[listed_words[i]], what);
 +  endtask
 +
-+  // Counts in every counter type: GFP-F packets on channels 0, 4 and 8 (an
-+  // oversize packet, a packet cut by the next pkt_sop and a whole one), then
-+  // two GFP-T frames of blocks with a code violation on every channel and
-+  // client cycles of channel 13, which are discarded. Each group of frames
-+  // is drained, so that the counters can be judged against the events sent.
++  // GFP-F oversize packets sent on every channel of the build
++  localparam int OVERSIZE_PER_CHANNEL = 2;
++
++  // Counts in every counter type: GFP-F packets on every channel, two
++  // oversize packets each (1,100 bytes, and 1,009 bytes, the shortest
++  // payload whose frame passes 1,016 bytes without FCS), then on channels 0,
++  // 4 and 8 a packet cut by the next pkt_sop and a whole one. The two
++  // oversize packets of a channel lie whole packets apart on the port, so
++  // that their drops come in different clk_half cycles. Then two
++  // GFP-T frames of blocks with a code violation on every channel and client
++  // cycles of channel 13, which are discarded. Each group of frames is
++  // drained, so that the counters can be judged against the events sent.
 +  // The channels are then disabled, so that every register keeps its value
 +  // and CH_CFG may take any value.
 +  task automatic error_counts();
-+    int packet_channels [3] = '{0, 4, 8};
-+    foreach (packet_channels[i]) framed(packet_channels[i], 1'b0);
-+    foreach (packet_channels[i]) begin
-+      packet_jobs.push_back(new_packet(packet_channels[i], 1100));
-+      packet_jobs.push_back(truncated_packet(packet_channels[i], 2));
-+      packet_jobs.push_back(new_packet(packet_channels[i], 64));
++    for (int c = 0; c < BUILD_CHANNELS; c++) framed(c, 1'b0);
++    for (int c = 0; c < BUILD_CHANNELS; c++) packet_jobs.push_back(new_packet(c, 1100));
++    for (int c = 0; c < BUILD_CHANNELS; c++) packet_jobs.push_back(new_packet(c, largest_payload(c) + 1));
++    for (int c = 0; c < BUILD_CHANNELS; c += 4) begin
++      packet_jobs.push_back(truncated_packet(c, 2));
++      packet_jobs.push_back(new_packet(c, 64));
 +    end
-+    wait_until_port_free(4000);
++    wait_until_port_free(8000);
 +    wait_cycles(100);
 +    drain();
 +
@@ -503,6 +510,31 @@
 +    last_bresp = RESP_OKAY;
 +    last_rresp = RESP_OKAY;
 +    set_policy(STRICT);
++  endtask
++
++  // CH_CFG[c] takes a nonzero value with all strobes, and that write is the
++  // last one before rst_half_n, applied at its minimum length; the read
++  // between them leaves the write address and data in place. After the
++  // release every register of the build reads its reset value, every CH_CFG
++  // 0 (block specification, section 8.2; interface specification, section 7).
++  task automatic config_then_half_reset(int c);
++    logic [11:0] address;
++    logic [31:0] data;
++    string       what;
++    address = ADDR_CH_CFG + 12'(4 * c);
++    data    = {16'h0, 8'hA0 + 8'(c), 8'h3E};
++    what    = $sformatf("rst_half_n after a write to CH_CFG[%0d]", c);
++    directed_write(address, data, 4'hF, RESP_OKAY, what);
++    image_write(address, data, 4'hF);
++    directed_read(address, RESP_OKAY, register_image[address], what);
++    reset_pulse(RESET_HALF, 0);
++    wait_cycles(16);
++    axi_direct = 1'b0;
++    last_bresp = RESP_OKAY;
++    last_rresp = RESP_OKAY;
++    set_policy(STRICT);
++    image_after_reset();
++    image_check(what);
 +  endtask
 +
 +  // After rst_half_n every register of the build holds its reset value
@@ -569,6 +601,18 @@
 +    end
 +    if (register_image[ADDR_CNT_DISCARD] == 0)
 +      fail("CNT_DISCARD reads 0 before the error cases, so a write that cleared it would not show");
++
++    // each oversize drop adds one to CNT_OVERSIZE of its channel
++    for (int c = 0; c < BUILD_CHANNELS; c++) begin
++      logic [11:0] address;
++      address = counter_address(c, CNT_OVERSIZE);
++      if (chk[c].oversize - oversize_base[c] != OVERSIZE_PER_CHANNEL)
++        fail($sformatf("channel %0d dropped %0d oversize packets, %0d were sent",
++                       c, chk[c].oversize - oversize_base[c], OVERSIZE_PER_CHANNEL));
++      if (register_image[address] != OVERSIZE_PER_CHANNEL)
++        fail($sformatf("%s reads %0d after %0d oversize packets since rst_half_n",
++                       register_name(address), register_image[address], OVERSIZE_PER_CHANNEL));
++    end
 +
 +    // writes with strobes 0000 write nothing and clear nothing
 +    directed_write(ADDR_CH_CFG, ~register_image[ADDR_CH_CFG], 4'h0, RESP_OKAY, "CH_CFG[0] with strobes 0000");
@@ -676,6 +720,9 @@
 +    image_check("after rst_half_n with responses owed");
 +    responses_held(4, "end of the error cases");
 +
++    // rst_half_n after a write to each CH_CFG in turn
++    for (int c = 0; c < BUILD_CHANNELS; c++) config_then_half_reset(c);
++
 +    if (bresp_changes == 0 || rresp_changes == 0)
 +      fail($sformatf("bresp changed at %0d write responses and rresp at %0d read responses; the edge of a change went unchecked",
 +                     bresp_changes, rresp_changes));
@@ -686,7 +733,7 @@
    // Requests meeting a reset
    // ===========================================================================
  
-@@ -3164,6 +3768,8 @@
+@@ -3164,6 +3815,8 @@
                         c, chk[c].frames, chk[c].dropped, chk[c].oversize, chk[c].malformed, chk[c].restart_drops, chk[c].lost));
      end
      note($sformatf("%0d responses, %0d client cycles, %0d packets", responses, client_cycles, packets_accepted));
