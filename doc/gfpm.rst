@@ -1296,7 +1296,10 @@ finding every connection by register, net and port name:
   and the scan links are judged for hold at SS and FF after the edit, and the
   hold stages repair a miss with a 5 ps margin, as in the base flow.
   scripts/eco1_paths.tcl lists every path into and out of the new registers
-  at each mode and corner on the final database.
+  at a mode and corner of the final database, with sign-off's parasitics, and
+  fails on a negative slack; it is run by hand for the run record, not by
+  ``make signoff`` (with 100 ps more hold uncertainty on clk_half it fails at
+  FF, and on a database without the new registers it stops with an error).
 
 The reference of sign-off's equivalence check is release 2.0's synthesized
 netlist with the same logic grafted in by flow/eco1_reference.tcl: the new

@@ -39,7 +39,9 @@ hold step's after the tree. Run B24 is ``make signoff`` of commit 16717ac on
 12 threads in a clean clone; it gives sign-off's figures (record B24). Run
 B25 is ``make signoff`` of commit 4c89008 on 12 threads in a clean clone
 (record B25). Run B26 is ``make signoff`` of commit 29c9af1 on 12 threads in
-a clean clone, release 2.0 (record B26).
+a clean clone, release 2.0 (record B26). Run E1 is ECO 1 (``make eco1`` and
+``make signoff-eco1``) of commit decd77c on B26's final database in the
+development build (record E1); its stage is the ECO's final database.
 
 The table below lists every run that decided something.
 
@@ -102,6 +104,7 @@ G19   cts     12           -1.3         n/a           +3.4       n/a       n/a  
 B24   final   12           +13.9        0             +4.5 FF    0         2        11,530      b24_gated_signoff.rst
 B25   final   12           +13.9        0             +4.5 FF    0         2        11,530      b25_gate_via_check.rst
 B26   final   12           +13.9        0             +3.7 FF    0         0        11,530      b26_release_2_0.rst
+E1    eco     12           +13.9        0             +4.6 FF    0         0        11,533      e1_eco1_development.rst
 ====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
 The picture ``routed_b24.png`` shows run B24, and run B26, release 2.0,
