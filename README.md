@@ -16,6 +16,27 @@ plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
+**Release 2.1 (release 2.0 with ECO 1) is in progress; release 2.0 stays the
+released block until its run is recorded.** ECO 1 answers SLVERR on the
+register port for an address that is not a register of the build (interface
+specification, sections 6 and 9.1.1). It is made as an ECO on release 2.0's
+final database: the RTL, model and bench changes are patches in `eco/eco1`
+that make applies to a copy under `build/`, and the flow variant eco1
+(`flow/eco1.mk`, specification section 14) grafts the new logic into the
+database by name, then runs the base's hold, gate via, final and view
+stages. `make signoff` now signs off release 2.0 (`signoff/gfpm.toml`) and
+then ECO 1 (`signoff/gfpm_eco1.toml`, with a [frozen] table on release 2.0's
+database), each with the own checks. On run B26's database the development
+run E1 ([runs/e1_eco1_development.rst](runs/e1_eco1_development.rst), commit
+decd77c) added 33 cells, removed the 2 tie cells of the changed ports, moved
+none and routed 64 nets again, and sign-off passed every check but record
+(29 passed; runs/signoff.csv has no gfpm_eco1 rows until the release run
+writes them); every own check passed. The release run, B27, is `make
+signoff` of commit decd77c in a clean clone on 12 threads. Commits after
+decd77c change records and documents only.
+
+![ECO 1 on release 2.0's database (run E1): the 33 new cells in magenta, each ringed, beside the register port on the north edge](runs/routed_e1.png)
+
 **Release 2.0 is run B26 at commit 29c9af1, and it is signed off.** `make
 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN_NAME="B26, release 2.0"` ran
 in a fresh clone of that commit, with an empty build folder and an empty HOME
@@ -220,12 +241,13 @@ result and may be a link to a cache folder.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, the counter saturation bench, the router-via check of `make gatevias` on three small layouts (`tests/gate_vias`), `signoff run signoff/gfpm.toml --only lock,design,bench,coverage,mutants`, the flow to detailed placement, the floorplan and placed-database checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, the counter saturation bench, the router-via check of `make gatevias` on three small layouts (`tests/gate_vias`), `signoff run signoff/gfpm.toml --only lock,design,bench,coverage,mutants`, ECO 1's patches applied and its bench on the patched RTL (`make eco1-bench`), the flow to detailed placement, the floorplan and placed-database checks, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages, each redone only when the content of its inputs changes |
 | `make check`, `make timing` | floorplan and scan targets, and placed timing per mode |
 | `make cts`, `make grt`, `make route`, `make eco`, `make pins`, `make scanclk`, `make alone`, `make gatevias`, `make final` | clock tree, resistance-aware global routing with slew and setup repair, detailed routing, repair after routing (passes judged at SS, TT and FF), register file clock pins near their limit fed from higher in their tree, scan clock delay chains ahead of the divided trees, hold repair at SS and then FF each read alone, router vias beside a cell's own V1 cut (diagonal closer than 23 nm corner to corner, V1.S.2, or in line closer than 18 nm) listed (`flow/gate_vias.py`) and their nets routed again under V1 obstructions, up to three rounds, then judged at SS, TT and FF, GDS |
 | `make views` | hand-off views in `build/flow/views/base`: GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, stand-alone SDC of both modes checked against the sources, the cross-ratio skew report at SS and FF with its summary, and a manifest |
-| `make signoff` | every stage from synthesis to GDS and views, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) and the project's own checks (clock insertion, skew and cross-ratio pairs per mode and corner, SLVT share, scan shift through every chain, four-state reset, counter saturation) |
+| `make signoff` | `make signoff-base`: every stage from synthesis to GDS and views, then the full `signoff run` of `signoff/gfpm.toml` (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) and the project's own checks (clock insertion, skew and cross-ratio pairs per mode and corner, SLVT share, scan shift through every chain, four-state reset, counter saturation); then `make signoff-eco1`: ECO 1's stages, the full `signoff run` of `signoff/gfpm_eco1.toml` and the same own checks on ECO 1's database (the four-state reset on the patched RTL and netlists); it fails if either failed |
+| `make eco1-src`, `make eco1-synth`, `make eco1-edit`, `make eco1-alone`, `make eco1-gatevias`, `make eco1-final`, `make eco1` | ECO 1 (specification, section 14): the patches of `eco/eco1` applied to a copy under `build/eco1/src`, the patched RTL synthesized, its new logic listed (`flow/eco1_cone.tcl`) and grafted by name into release 2.0's final database (`flow/eco1.tcl`) and into its synthesized netlist as the equivalence reference (`flow/eco1_reference.tcl`), then hold at SS and FF, the gate via stage, GDS and views in `build/flow/views/eco1`, each redone only when the content of its inputs changes |
 | `make gates` | gated against free registers of the built tree at SS and FF (`scripts/gate_tree.tcl`) |
 | `make model-test` | the reference model's unit tests |
 | `make saturation` | the counter saturation bench on the RTL in Verilator (`tests/saturation/`) |
@@ -241,6 +263,7 @@ result and may be a link to a cache folder.
 | `constraints/` | SDC for the flow and for the func and shift modes |
 | `flow/` | ORFS configuration and hook scripts |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | ECO 1's patches to the RTL, bench and model, and its design file for sign-off |
+| `signoff/` | sign-off configurations (release 2.0 and ECO 1) and the locked limits |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, run records and the layout picture |
