@@ -20,7 +20,7 @@ mutants of the gated RTL, and row I28 a layout fault of the gated design
 found by sign-off's DRC. Rows I29 to I33 are the findings of a review of
 ECO 1's plan (specification, section 14) by a reviewer who had no part in it;
 the review read a first form of the ECO's script too, which was written
-alongside the plan. The specification and the interface specification state
+alongside the plan. Rows I34 and I35 were settled while ECO 1 was built. The specification and the interface specification state
 the design after all of them.
 
 A testbench run that covers a row is named by its ``+test=`` name, with what it
@@ -754,4 +754,30 @@ that led to it.
      - wording
      - Section 14.1 and 14.2 corrected.
      - None needed.
+   * - I34
+     - Sign-off's equivalence of ECO 1's layout with the patched RTL's own
+       synthesis left ten next-state functions undecided, all of CRC
+       registers that ECO 1 does not touch (u_pkt_intake.fcs_state,
+       u_sb_builder.a_crc_block and a_crc_tail): synthesis of the changed
+       RTL mapped that logic differently from release 2.0's netlist, and
+       the check's prover stops at 50,000 conflicts (patience 16 gave the
+       same ten). Run E1.
+     - serious
+     - The equivalence reference is release 2.0's synthesized netlist with
+       the same ECO logic grafted in (flow/eco1_reference.tcl,
+       specification section 14.2); the patched RTL's synthesis remains the
+       source of that logic. The rtl check compares the layout with the
+       patched RTL.
+     - Sign-off's equiv (6 of 6) and rtl (7 of 7, 58 of 43,005 points on
+       random cycles, as in release 2.0) on run E1's layout.
+   * - I35
+     - Mutants 21 (a configuration write enabled without write_apply) and
+       106 (a counter clear inverted) of row I27 survive the locked bench.
+     - moderate
+     - ECO 1's bench, a patch on the locked one, ends the axi run with a
+       clk_half reset after a write to each channel's CH_CFG, all registers
+       then read at their reset values, and two oversize frames on every
+       channel with CNT_OVERSIZE read back at exactly 2.
+     - axi run of ECO 1's bench; sign-off's mutants on the patched RTL: 28
+       of 30 and 20 of 20 (run E1), survivors 23 and 28 (rows I16, I27).
 
