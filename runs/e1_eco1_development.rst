@@ -75,6 +75,17 @@ the RTL changed (65,379 cells against 65,331). The check's prover stops at
 check, which compares the layout with the patched RTL, passed with 58 of
 43,005 points on random cycles, as in release 2.0.
 
+An early form of the bench's oversize traffic sent each channel a 64-byte
+packet and then a 1,009-byte one with no ODU request between them; the RTL
+counted the second frame in CNT_DROP where the bench expected CNT_OVERSIZE.
+A directed simulation on a copy showed why: the frame reached buffer word 128,
+whose row still held the unread 64-byte frame (release pointer 0), at its
+packet word 118, before it passed 1,016 bytes, and the block specification,
+section 5.5, counts that as a drop; the reference model gives the same. The
+bench marks a packet oversize from its length alone, which holds only when
+the frame starts next to the release pointer, so ECO 1's bench sends the
+oversize frames into empty buffers. No RTL change followed.
+
 Mutants on the patched RTL with ECO 1's bench: 28 of 30 over all modules
 and 20 of 20 in control logic (release 2.0: 27 and 19). The survivors are 23
 and 28 of row I16 and I27. Mutants 21 and 106 of release 2.0, which the
