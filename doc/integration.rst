@@ -11,8 +11,9 @@ on the north edge, and the ODU mapper reads the frame streams on the east edge.
 The chip places four instances ahead of its OTN multiplexer. The behaviour is
 given in the specification (*Vercelli-GFPM GFP client mapper*) and the ports and
 registers in the interface specification (*Vercelli-GFPM ports and registers*).
-Figures below are read from the final database of run B26, release 2.0, unless
-another source is named. Coordinates are in um from the south-west corner of the
+Figures below are read from the final database of run B27, release 2.1 (release
+2.0 with ECO 1, whose pins and outline are release 2.0's), unless another source
+is named. Coordinates are in um from the south-west corner of the
 die.
 
 1.1 Outline
@@ -138,18 +139,20 @@ transfer on core edges S + 2m and the ODU port on core edges S + 4m. Each port
 budget is counted from the mean arrival of the port's clock at the block's
 registers.
 
-The insertion delays from the clk_core pin measured in run B26, release 2.0
-(func mode, sign-off's parasitics), are given below. The specification sets 350 ps for
+The insertion delays from the clk_core pin measured on ECO 1's database in run
+B27, release 2.1 (func mode, sign-off's parasitics), are given below.
+Release 2.0 (run B26) differs only in clk_half's latest sink, 328.6 ps at SS
+and 213.0 ps at FF. The specification sets 350 ps for
 clk_core and 420 ps for the divided clocks at SS (specification, section 10).
-In shift mode the trees carry scan_clk, which in run B26 reaches all their sinks
-from 327.8 to 376.0 ps at SS and from 214.4 to 254.5 ps at FF after the scan_clk
+In shift mode the trees carry scan_clk, which in run B27 reaches all their sinks
+from 327.8 to 376.8 ps at SS and from 214.4 to 255.3 ps at FF after the scan_clk
 pin. That insertion is not held to these limits.
 
 ===========  ===================  ===================
 Clock        SS, min to max (ps)  FF, min to max (ps)
 ===========  ===================  ===================
 clk_core     299.0 to 338.6       196.2 to 230.2
-clk_half     297.2 to 328.6       183.7 to 213.0
+clk_half     297.2 to 329.4       183.7 to 213.8
 clk_quarter  355.4 to 394.0       231.9 to 260.4
 ===========  ===================  ===================
 
@@ -271,9 +274,9 @@ register-file kit view's own internal power, about 3.7 mW per instance on the
 workload. That is above the 1.5 mW that the specification takes for each macro,
 so the figure is conservative.
 
-In run B26, release 2.0, the static drop at SS is 2.57% on VDD (16.2 mV) and
-2.25% on VSS (14.2 mV). The block's power at the workload at SS is 81.40 mW in
-the same run, of which the sixteen register files take 59.26 mW, an estimate
+In run B27, release 2.1, as in run B26, release 2.0, the static drop at SS is
+2.57% on VDD (16.2 mV) and 2.25% on VSS (14.2 mV). The block's power at the
+workload at SS is 81.40 mW in both runs, of which the sixteen register files take 59.26 mW, an estimate
 from their typical-only view (section 9).
 
 The block's figure starts at the feed points, so any drop in the chip grid up to
@@ -307,27 +310,31 @@ at its scan_out the bit that entered L scan_clk cycles earlier, inverted when L 
 odd. The scan port buffers do not invert. In shift mode the functional outputs
 toggle with the chain contents.
 
-The chains are listed below. Their lengths, count and inversion were read again
-on run B26 and equal those of run B9. The lengths are those of the chain list of
-the base build, which the scan shift simulation of run B26 traced link by link in
-the final netlist before shifting a pattern through every chain. In the clock
-report of run B26 every flop of a chain lies on the clock tree listed for it, and
-no flop of gfpm_clkgen or of a reset synchronizer is in a chain.
+The chains of release 2.1 are listed below, from the chain list of ECO 1's
+database, which the scan shift simulation of run B27 traced link by link in the
+final netlist before shifting a pattern through every chain. ECO 1 put its two
+registers into chains 11 and 12 (specification, section 14.2), which grew from
+804 flops to 805 and so invert; release 2.0's chains 10 to 12 have 804 flops
+each and do not invert, and its other chains are those below. In the clock report
+of run B26 every flop of a chain lies on the clock tree listed for it, and no
+flop of gfpm_clkgen or of a reset synchronizer is in a chain; ECO 1's two
+registers are on clk_half leaves.
 
 ========  ===========  =====  =======
 Chains    Clock tree   Flops  Inverts
 ========  ===========  =====  =======
 0         clk_core     884    no
 1 to 9    clk_core     885    yes
-10 to 12  clk_half     804    no
+10        clk_half     804    no
+11, 12    clk_half     805    yes
 13, 14    clk_quarter  719    yes
 15        clk_quarter  720    no
 ========  ===========  =====  =======
 
-The chains hold 13,419 flops in all. In func mode a scan output shows the last
+The chains hold 13,421 flops in all (release 2.0: 13,419). In func mode a scan output shows the last
 flop of its chain. Each chain ends on a flop whose next state the logic reset of
 its own domain fixes (specification, section 12, Scan). In the four-state reset
-simulation of run B26 on the final netlist, with every input idle and known, all
+simulation of run B27 on ECO 1's final netlist, as of run B26 on release 2.0's, with every input idle and known, all
 sixteen scan outputs were known from core cycle 7 on and stayed known through
 the 256 core cycles checked after the last reset release. That simulation checks
 that the outputs are known, not their values, and it was not run with traffic.
@@ -365,7 +372,7 @@ The top must supply each instance with the following:
 * scan_clk, scan_mode, scan_en and scan_in[15:0], with scan_clk held low in func
   mode and clk_core stopped in shift mode. scan_clk reaches the three root
   muxes up to 0.14 ns apart at SS, through the delay chains ahead of the
-  divided trees (specification, section 10); in run B26 the chains add
+  divided trees (specification, section 10); in runs B26 and B27 the chains add
   135.4 ps (clk_half) and 60.0 ps (clk_quarter) at SS. scan_mode may
   therefore change only after scan_clk has been low for at least 0.2 ns.
 * VDD and VSS at the feed points of section 6.
@@ -384,11 +391,18 @@ rest on the typical model and are estimates:
   power at SS,
 * the static IR drop, which is judged at that power.
 
-Release 2.0 (run B26, one clean build at one commit, 29c9af1) is signed off:
-the sign-off command passed every check that applies (SIGNOFF PASS, 28
-passed), the project's own checks passed, and the sign-off command under the
-release bars passed on the same build (29 passed). Its figures are in record
-B26. Release 1.2 (run B21, commit 4446327) is the previous release.
+Release 2.1 (run B27, one clean build at one commit, decd77c) is signed off:
+the sign-off command passed every check that applies on release 2.0's database
+(SIGNOFF PASS, 28 passed) and on ECO 1's database (SIGNOFF PASS, 29 passed),
+and the project's own checks passed on both; under the release bars on the
+same build both passed too (29 and 30 passed). Its figures are in record B27.
+Release 2.1 is release 2.0 with ECO 1: the register port answers SLVERR for an
+address that is not a register of the build (interface specification, sections
+6 and 9.1.1), with two registers and 31 cells added beside the register port,
+and two scan chains one flop longer (section 7). Nothing else at the boundary
+changes: ports, pins, outline, budgets and clocks are release 2.0's, and the
+insertion figures of section 2.2 moved by under 1 ps. Release 2.0 (run B26,
+commit 29c9af1) is the previous release.
 
 Release 2.0 has release 1.2's function, ports, outline and targets, and adds
 clock gating: 107 clock gates over 7,985 of the 13,442 flops, described in the

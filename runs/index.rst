@@ -41,7 +41,9 @@ B25 is ``make signoff`` of commit 4c89008 on 12 threads in a clean clone
 (record B25). Run B26 is ``make signoff`` of commit 29c9af1 on 12 threads in
 a clean clone, release 2.0 (record B26). Run E1 is ECO 1 (``make eco1`` and
 ``make signoff-eco1``) of commit decd77c on B26's final database in the
-development build (record E1); its stage is the ECO's final database.
+development build (record E1); its stage is the ECO's final database. Run
+B27 is ``make signoff`` of commit decd77c on 12 threads in a clean clone,
+release 2.1; its row gives ECO 1's database (record B27).
 
 The table below lists every run that decided something.
 
@@ -105,9 +107,13 @@ B24   final   12           +13.9        0             +4.5 FF    0         2    
 B25   final   12           +13.9        0             +4.5 FF    0         2        11,530      b25_gate_via_check.rst
 B26   final   12           +13.9        0             +3.7 FF    0         0        11,530      b26_release_2_0.rst
 E1    eco     12           +13.9        0             +4.6 FF    0         0        11,533      e1_eco1_development.rst
+B27   eco     12           +13.9        0             +4.6 FF    0         0        11,533      b27_release_2_1.rst
 ====  ======  ===========  ===========  ============  =========  ========  =======  ==========  =============================
 
-The picture ``routed_b24.png`` shows run B24, and run B26, release 2.0,
+The picture ``routed_e1.png`` shows ECO 1's database of run E1, with the
+ECO's cells marked, and run B27, release 2.1, too: the picture written from
+B27's ECO database is byte for byte E1's. The picture ``routed_b24.png``
+shows run B24, and run B26, release 2.0,
 too: the picture written from B26's final database is byte for byte B24's.
 ``routed_b21.png`` shows run B21, release 1.2, whose cells are
 those of release 1.1 (run B20, whose picture it replaces) with 14 chain

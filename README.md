@@ -16,28 +16,69 @@ plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Release 2.1 (release 2.0 with ECO 1) is in progress; release 2.0 stays the
-released block until its run is recorded.** ECO 1 answers SLVERR on the
-register port for an address that is not a register of the build (interface
-specification, sections 6 and 9.1.1). It is made as an ECO on release 2.0's
-final database: the RTL, model and bench changes are patches in `eco/eco1`
-that make applies to a copy under `build/`, and the flow variant eco1
-(`flow/eco1.mk`, specification section 14) grafts the new logic into the
-database by name, then runs the base's hold, gate via, final and view
-stages. `make signoff` now signs off release 2.0 (`signoff/gfpm.toml`) and
-then ECO 1 (`signoff/gfpm_eco1.toml`, with a [frozen] table on release 2.0's
-database), each with the own checks. On run B26's database the development
-run E1 ([runs/e1_eco1_development.rst](runs/e1_eco1_development.rst), commit
-decd77c) added 33 cells, removed the 2 tie cells of the changed ports, moved
-none and routed 64 nets again, and sign-off passed every check but record
-(29 passed; runs/signoff.csv has no gfpm_eco1 rows until the release run
-writes them); every own check passed. The release run, B27, is `make
-signoff` of commit decd77c in a clean clone on 12 threads. Commits after
-decd77c change records and documents only.
+**Release 2.1 is run B27 at commit decd77c, and it is signed off.** Release
+2.1 is release 2.0 with ECO 1: the register port answers SLVERR for an
+address that is not a register of the build (interface specification,
+sections 6 and 9.1.1), made as an ECO on release 2.0's final database
+(specification, section 14). `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record RUN_NAME="B27, release 2.1"` ran in a fresh clone of
+that commit, with an empty build folder and an empty HOME and the locked
+limits beside it, in 3 h 21 min. It built release 2.0's database and gave
+`SIGNOFF PASS gfpm: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, then ran ECO 1 on it and gave `SIGNOFF PASS
+gfpm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+record`; every own check passed on both databases (clock report in func and
+shift mode at SS and FF, SLVT share, scan shift through 16 chains, four-state
+reset on the RTL and the synthesized and final netlists of each, and the
+counter saturation bench). `signoff run --release` on the same build, each
+configuration with its own output folder, gave `SIGNOFF PASS gfpm: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults` and
+`SIGNOFF PASS gfpm_eco1: 30 passed; not applicable: antenna, rebuilt,
+levels, faults` (00:48 to 01:06 UTC). The record is
+[runs/b27_release_2_1.rst](runs/b27_release_2_1.rst), the sign-off excerpt
+[runs/b27_signoff.txt](runs/b27_signoff.txt), the skew summary of ECO 1's
+views [runs/b27_skew_summary.rst](runs/b27_skew_summary.rst), and
+`runs/signoff.csv` holds both configurations' rows from B27. No item is
+pending, so the repository holds no `signoff/pending`. Commits after decd77c
+change records and documents only.
 
-![ECO 1 on release 2.0's database (run E1): the 33 new cells in magenta, each ringed, beside the register port on the north edge](runs/routed_e1.png)
+ECO 1 in release 2.1:
 
-**Release 2.0 is run B26 at commit 29c9af1, and it is signed off.** `make
+- The RTL, model and bench changes are patches in `eco/eco1` that make
+  applies to a copy under `build/`; rtl/, tb/, tests/cases, the constraints
+  and release 2.0's flow are unchanged, and `make` builds release 2.0's
+  database as run B26 did (B27's synthesis, floorplan, placement and tree
+  are byte for byte B26's).
+- The flow variant eco1 (`flow/eco1.mk`) synthesizes the patched RTL, lists
+  the new registers' logic in that netlist (`flow/eco1_cone.tcl`) and
+  grafts it by name into release 2.0's final database (`flow/eco1.tcl`): 33
+  cells added (two SDFHx1 flags beside `u_regs.axi_bvalid` and
+  `u_regs.axi_rvalid` on their clk_half leaves, 29 logic cells, two port
+  buffers), the 2 tie cells of axi_bresp[1] and axi_rresp[1] removed, no
+  cell moved or resized, 64 nets routed again with no router violation;
+  then the base's hold, gate via, final and view stages, which changed
+  nothing. The ECO stages took 22 min 36 s on 12 threads.
+- `signoff/gfpm_eco1.toml` runs every check of `signoff/gfpm.toml` on the
+  patched RTL and bench and ECO 1's layout, with a [frozen] table on release
+  2.0's final database (placement, pins, pin order, outline and ports kept)
+  and the plan's bounds as goals. Its equivalence reference is release
+  2.0's synthesized netlist with the same logic grafted in, since the
+  patched RTL's own synthesis left ten untouched CRC registers undecided
+  (review row I34); the rtl check compares the layout with the patched RTL.
+- ECO 1's bench judges every response of the twelve runs against the
+  register map, and its axi run ends with the cases of section 9.1.1 and
+  with checks that catch release 2.0's surviving mutants 21 and 106 (review
+  row I35): mutants 28 of 30 and 20 of 20 on the patched RTL.
+- Chains 11 and 12 hold one flop more (805, inverting); 13,421 scan flops.
+- Every figure of the table below equals release 2.0's but clk_half's latest
+  sink (+0.8 ps), the scan_clk spread in shift mode (+0.8 ps) and the
+  shift-mode hold at FF (+3.7 to +4.6 ps). The development run E1
+  ([runs/e1_eco1_development.rst](runs/e1_eco1_development.rst)) on B26's
+  database gave the same figures.
+
+![Release 2.1 (run B27): ECO 1's 33 new cells in magenta, each ringed, beside the register port on the north edge; the picture written from B27's ECO database is byte for byte that of run E1](runs/routed_e1.png)
+
+**Release 2.0, the previous release, is run B26 at commit 29c9af1.** `make
 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN_NAME="B26, release 2.0"` ran
 in a fresh clone of that commit, with an empty build folder and an empty HOME
 and the locked limits beside it, in 2 h 44 min, and gave `SIGNOFF PASS gfpm:
@@ -52,9 +93,6 @@ PASS gfpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults`. The record is [runs/b26_release_2_0.rst](runs/b26_release_2_0.rst),
 the sign-off excerpt [runs/b26_signoff.txt](runs/b26_signoff.txt), the skew
 summary [runs/b26_skew_summary.rst](runs/b26_skew_summary.rst).
-No item is pending, so the repository holds no `signoff/pending`. Commits
-after 29c9af1 change records and documents only, and remove the pending
-list.
 
 Release 2.0 has release 1.2's function, ports, outline and targets, and adds:
 
@@ -111,42 +149,54 @@ failing test.
 
 ### Targets against measured results
 
-Figures are from run B26, release 2.0 at commit 29c9af1 (SS is 0.63 V and
-100 C, with extracted parasitics and 5% OCV); release 1.2's (run B21) are
-in the record's comparison table.
+Figures are from run B27, release 2.1 at commit decd77c, on ECO 1's database
+(SS is 0.63 V and 100 C, with extracted parasitics and 5% OCV); release 2.0's
+(run B26) are in record B27's comparison table, and release 1.2's (run B21)
+in record B26's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS, func | >= 0 ps | SS +13.9 ps, TT +210.1 ps, FF +288.4 ps | B26 |
-| Setup WNS, shift | >= 0 ps | SS +6,360 ps, TT +6,565 ps, FF +6,674 ps | B26 |
-| Hold WNS, func | >= 0 ps | SS +28.1 ps, TT +16.4 ps, FF +7.6 ps | B26 |
-| Hold WNS, shift, and shift-mode output hold | >= 0 ps | SS +28.1, TT +16.4, FF +3.7 ps; outputs +103.2, +73.0 and +55.1 ps | B26 |
-| Insertion from the clk_core pin to clk_core flops, SS | at most 350 ps | 338.6 ps (299.0 to 338.6 ps) | B26 |
-| Insertion to divided-clock flops, SS | at most 420 ps | clk_half 328.6 ps, clk_quarter 394.0 ps | B26 |
-| Skew within each clock, SS | at most 80 ps | clk_core 39.6 ps, clk_half 31.4 ps, clk_quarter 38.7 ps | B26 |
-| Skew over all scan_clk sinks, shift mode | at most 80 ps | 48.2 ps at SS (327.8 to 376.0 ps), 40.1 ps at FF (214.4 to 254.5 ps) | B26 |
-| Skew of cross-ratio register pairs | at most 80 ps | none of 47,044 pairs over at SS (worst 74.6 ps) or FF (worst 44.7 ps) | B26 |
-| Clock-pin slew at TT (sign-off) | at most 60 ps | 45.2 ps | B26 |
-| Port register skew (sign-off) | at most 47 ps | 13.3 ps at SS, 14.5 ps at FF (clk_core); scan_clk in shift mode 24.3 ps | B26 |
-| Signal slew (sign-off) | Liberty, 320 ps | no pin over at any corner, worst 0.314 ns at SS | B26 |
-| Input ports buffered (sign-off) | every port | every port | B26 |
-| SLVT share of cells | at most 28% | 8.01% | B26 |
-| Static IR drop per rail, SS | at most 3% | VDD 2.57% (16.2 mV), VSS 2.25% (14.2 mV) | B26 |
-| Die area (goal) | at most 26,880 um2 | 26,880 um2 | B26 |
-| DRC, LVS and routing (sign-off) | pass, no router violations | pass, 0 | B26 |
-| Cells (sign-off ceiling 96,000) | at most 96,000 | 65,331 after synthesis, 72,776 in the layout | B26 |
-| Standard-cell power at the workload, SS (specification, section 11.1) | at most 22.24 mW (25% under release 1.2's 29.66 mW) | 22.14 mW (total 81.40 mW, of which 59.26 mW register files) | B26 |
-| Client payload carried at 79% load | at least 53.0 Gb/s | 53.605 Gb/s | B26 |
-| Bench, coverage, mutants (sign-off) | pass | lines 99.8%, branches 98.9%, mutants caught 27 of 30 and 19 of 20 | B26 |
-| Bench on the synthesized and final netlists (sign-off gatesim) | pass | 24 of 24 | B26 |
-| Scan shift through every chain, final netlist | pass | 16 chains, 13,419 flops | B26 |
-| No control output unknown after reset (Icarus) | pass | RTL, synthesized and final netlists pass | B26 |
-| Counters stop at FFFFFFFF, clear at the top (own bench, RTL only) | pass | all 49 counters preset by deposit, one to four events a clk_half cycle, clears taken with events | B26 |
+| Setup WNS, func | >= 0 ps | SS +13.9 ps, TT +210.1 ps, FF +288.4 ps | B27 |
+| Setup WNS, shift | >= 0 ps | SS +6,360 ps, TT +6,564 ps, FF +6,675 ps | B27 |
+| Hold WNS, func | >= 0 ps | SS +28.1 ps, TT +16.4 ps, FF +7.6 ps | B27 |
+| Hold WNS, shift, and shift-mode output hold | >= 0 ps | SS +28.1, TT +16.4, FF +4.6 ps; outputs +103.0, +73.6 and +54.2 ps | B27 |
+| Insertion from the clk_core pin to clk_core flops, SS | at most 350 ps | 338.6 ps (299.0 to 338.6 ps) | B27 |
+| Insertion to divided-clock flops, SS | at most 420 ps | clk_half 329.4 ps, clk_quarter 394.0 ps | B27 |
+| Skew within each clock, SS | at most 80 ps | clk_core 39.6 ps, clk_half 32.2 ps, clk_quarter 38.7 ps | B27 |
+| Skew over all scan_clk sinks, shift mode | at most 80 ps | 49.0 ps at SS (327.8 to 376.8 ps), 40.8 ps at FF (214.4 to 255.3 ps) | B27 |
+| Skew of cross-ratio register pairs | at most 80 ps | none of 47,044 pairs over at SS (worst 74.6 ps) or FF (worst 44.7 ps) | B27 |
+| Clock-pin slew at TT (sign-off) | at most 60 ps | 45.2 ps | B27 |
+| Port register skew (sign-off) | at most 47 ps | 13.3 ps at SS, 14.5 ps at FF (clk_core); scan_clk in shift mode 25.0 ps | B27 |
+| Signal slew (sign-off) | Liberty, 320 ps | no pin over at any corner, worst 0.314 ns at SS | B27 |
+| Input ports buffered (sign-off) | every port | every port | B27 |
+| SLVT share of cells | at most 28% | 8.01% | B27 |
+| Static IR drop per rail, SS | at most 3% | VDD 2.57% (16.2 mV), VSS 2.25% (14.2 mV) | B27 |
+| Die area (goal) | at most 26,880 um2 | 26,880 um2 | B27 |
+| DRC, LVS and routing (sign-off) | pass, no router violations | pass, 0 | B27 |
+| Cells (sign-off ceiling 96,000) | at most 96,000 | 65,362 in the equivalence reference (65,379 in the patched RTL's synthesis), 72,807 in the layout | B27 |
+| Standard-cell power at the workload, SS (specification, section 11.1) | at most 22.24 mW (25% under release 1.2's 29.66 mW) | 22.14 mW (total 81.40 mW, of which 59.26 mW register files), as release 2.0 | B27 |
+| Client payload carried at 79% load | at least 53.0 Gb/s | 53.605 Gb/s | B27 |
+| Bench, coverage, mutants (sign-off) | pass | on the patched RTL and ECO 1's bench: lines 99.8%, branches 99.0%, mutants caught 28 of 30 and 20 of 20 | B27 |
+| Bench on the synthesized and final netlists (sign-off gatesim) | pass | 24 of 24 | B27 |
+| Scan shift through every chain, final netlist | pass | 16 chains, 13,421 flops (chains 11 and 12 of 805) | B27 |
+| No control output unknown after reset (Icarus) | pass | patched RTL, its synthesized netlist and ECO 1's final netlist pass | B27 |
+| Counters stop at FFFFFFFF, clear at the top (own bench, RTL only) | pass | all 49 counters preset by deposit, one to four events a clk_half cycle, clears taken with events; run on release 2.0's RTL (ECO 1 does not touch the counters) | B27 |
 
 Timing into and out of the register files, their power, the block's power and
 the IR drop rest on the register file's typical-only Liberty view (read at
 every corner with a 10% derate) and are estimates (integration notes,
 section 9).
+
+What is closed in release 2.1, beyond release 2.0's list below:
+
+- ECO 1 specified to the cycle (interface specification, sections 6 to 9,
+  with release 2.0's behaviour kept as the base's), planned with its cells,
+  nets, clocks, scan and timing (specification, section 14), and reviewed by
+  a reviewer with no part in it (rows I29 to I33).
+- ECO 1 built by `make` on release 2.0's final database and signed off with
+  its own configuration, [frozen] table and goals, and the own checks on its
+  database; CI applies the patches and runs ECO 1's bench (`make
+  eco1-bench`).
 
 What is closed in release 2.0:
 
@@ -188,8 +238,25 @@ What is closed in release 2.0:
   power, grid, ir, macros, placement, sdc and constraint checks on the routed
   database.
 
-What is open in release 2.0 (no sign-off item or own target is pending;
+What is open in release 2.1 (no sign-off item or own target is pending;
 these are weaknesses of the design and its checks, listed for hand-off):
+
+- ECO 1's equivalence reference is release 2.0's synthesized netlist with the
+  ECO's logic grafted in, not the patched RTL's own synthesis, against which
+  sign-off's equivalence left ten untouched CRC registers undecided (row
+  I34). The layout is compared with the patched RTL by the rtl check, which
+  rests 58 CRC points on random cycles, as in release 2.0.
+- The cells were copied from the patched synthesis as mapped, with no sizing
+  of their own; the new paths have over 1.3 ns of setup slack and +16.0 ps of
+  hold at FF (scripts/eco1_paths.tcl, run by hand, not by `make signoff`).
+- The shift-mode FF hold moved from +3.7 to +4.6 ps with the ECO's routing,
+  and the wire that moved it was not traced.
+- ECO 1's review read a first form of the ECO script, written alongside the
+  plan rather than after the review.
+- The counter saturation bench runs on release 2.0's RTL only.
+
+Open since release 2.0 (the mutant item is settled by ECO 1's bench, rows I35
+and I27):
 
 - The trees keep 11.4 ps under clk_core's 350 ps insertion limit and 5.4 ps
   under the 80 ps limit of cross-ratio pairs at SS. The worst pairs come from
@@ -201,10 +268,10 @@ these are weaknesses of the design and its checks, listed for hand-off):
 - The clock-pin slew at TT is 45.2 ps (limit 60 ps), at the registers behind
   publish gate copies sized to the weakest DC variant for their delay
   (release 1.2: 27.1 ps).
-- Mutant survivors 21, 23, 28 and 106 (review row I27) are not caught by the
-  locked bench; 106 fails the counter saturation bench. One mutant from a
-  draw other than sign-off's, on the capture of axi_wstrb, survives every
-  run (review row I22).
+- Mutant survivors 23 and 28 (review rows I16, I27) are not caught, by ECO
+  1's bench either; 21 and 106 are caught by ECO 1's bench only, not by the
+  locked bench of release 2.0. One mutant from a draw other than sign-off's,
+  on the capture of axi_wstrb, survives every run (review row I22).
 - Sign-off's DRC deck checks 59 of the die's 294 windows at each draw; the
   release draw and three draws on run B25's layout after the gate via stage
   passed, and the rest of the die was not checked by the deck. The gate via
