@@ -418,15 +418,18 @@ once. The release pointer only grows, so a frame that passes the check never
 waits for room. A GFP-T frame is not dropped part way, except by a disable or a
 reset.
 
-For GFP-F the check is made at each packet word. The frame is dropped as
-oversize (CNT_OVERSIZE) at the word that takes it past 1,016 bytes, and as
-overflow (CNT_DROP) at the word that would write a buffer word that is not
-released. When one packet word meets both conditions, the drop is counted as
-oversize if the first byte past 1,016 lies in a buffer word at or before the
-first unreleased word, that is if the frame started at most one word after the
-release pointer, and as overflow otherwise. A frame cut by a pkt_sop, or by a
-beat of another channel, is counted in CNT_DROP. The outcome of every refused or
-malformed packet at the port is given in the interface specification, section 4.2.
+For GFP-F the check is made at each packet word. The frame is dropped as oversize
+(CNT_OVERSIZE) at the word that takes it past 1,016 bytes, and as overflow
+(CNT_DROP) at the word whose last byte, pFCS included, would lie in a buffer word
+that is not released, as for GFP-T. When one packet word meets both conditions,
+the drop is counted as oversize if the first byte past 1,016 lies in a buffer
+word at or before the first unreleased word, that is if the frame started at most
+one word after the release pointer, and as overflow otherwise. A frame that
+starts after byte 0 of the word after the release pointer needs word
+release + 128 for its byte 1,015, so a longer packet is dropped as overflow one
+word before it passes the limit. A frame cut by a pkt_sop, or by a beat of another channel,
+is counted in CNT_DROP. The outcome of every refused or malformed packet at the
+port is given in the interface specification, section 4.2.
 
 A drop returns the write pointer, the partial word and the scrambler state to
 their values at the channel's last commit and discards the held header words.
@@ -435,13 +438,16 @@ The rest of the packet, up to its pkt_eop, is discarded without a count.
 5.6 Disable and enable
 ----------------------
 
-Clearing enable, by a register write or by rst_half_n, drops the channel's
-uncommitted frame as in section 5.5, without a count. The buffer, its pointers and
-its committed frames are kept, and the read side sends those frames. Client
-cycles and packet words that arrive for the channel while it is disabled are
-discarded and counted in CNT_DISCARD, one count per client cycle or 64-bit packet
-word. When a packet is open at the disable, the rest of its words are counted
-there too.
+Clearing enable, by a register write or by rst_half_n, drops without a count the
+channel's uncommitted frames as in section 5.5. For GFP-F these are the open
+frame and the packets whose words left the intake's beat buffer before the change
+and reach the framer after it, at most five words. A frame whose pkt_eop has
+passed the framer is committed and sent, also while its header words are held.
+The buffer, its pointers and its committed frames are kept, and the read side
+sends those frames. Client cycles and packet words that arrive for the channel
+while it is disabled are discarded and counted in CNT_DISCARD, one count per
+client cycle or 64-bit packet word. When a packet is open at the disable, the
+rest of its words are counted there too.
 
 After enable, the channel's next frame starts at its next client block, with the
 superblock context restarted, or at its next pkt_sop. Packet words that arrive
@@ -458,12 +464,15 @@ from core_reset or quarter_reset_c (the clk_quarter port stop seen on clk_core)
 at a phase-0 load, and stays flushed while either source or pub_flush is high.
 Meanwhile it sets the pointers, residues and scrambler state of every channel to
 zero, restarts every superblock context and discards the input of enabled
-channels without a count. The read side clears while pub_flush is high (section
-6.3). The write side writes again from the core edge at which pub_flush falls,
-with its release pointers taken from rel_word, so rel_word must be 0 from the
-first clk_quarter edge that sees pub_flush high. Each channel's next frame then
-starts at its next client block or its next pkt_sop. Counters and configuration
-are kept.
+channels without a count, up to the client cycle sampled three core edges before
+pub_flush falls (CNT_VIOL still counts such a block). pub_flush falls at the
+first core edge from R4 of rst_core_n on that begins phase 1, and at the fifth
+core edge after R4 of rst_quarter_n. The read side clears while pub_flush is high
+(section 6.3). The write side writes again from the core edge at which pub_flush
+falls, with its release pointers taken from rel_word, so rel_word must be 0 from
+the first clk_quarter edge that sees pub_flush high. Each channel's next frame
+then starts at its next client block or its next pkt_sop. Counters and
+configuration are kept.
 
 6 Read side and output stream
 =============================
@@ -478,6 +487,11 @@ pub_written. Committed bytes of the word pub_written are taken from pub_partial.
 The read side keeps one 64-bit residue word per channel, the word that holds its
 read pointer, together with the number of its valid bytes. The residue and four
 new words give a window of 40 bytes, so 32 bytes can be sent from any offset.
+
+A committed frame is sent to the requests for its channel sampled 8 or more core
+cycles after its last block was sampled (GFP-T), or 14 or more core cycles after
+its pkt_eop beat was taken, plus any wait of its words and header words for free
+cycles and lanes (GFP-F, sections 5.2 and 5.4).
 
 The release pointer is taken from the stage after the macro read, so a word is
 released only once its read has completed. The write side writes only released
@@ -608,6 +622,9 @@ pkt_ready, axi_awready, axi_wready,       registered and cleared by the port
 axi_arready                               stop, low from E3, can rise from R5
 ========================================  ======================================
 
+For rst_core_n, pkt_ready follows the clk_core port stop through a phase-rule
+register. It is low from the first clk_half edge after E3 and can rise from R5.
+
 8.2 What each reset does
 ------------------------
 
@@ -626,13 +643,12 @@ rst_core_n        Client cycles are ignored and pkt_ready goes low. The intake,
 rst_half_n        axi_awready, axi_wready, axi_arready and pkt_ready go low.
                   Four cycles later the registers return to their defaults, so
                   every channel is disabled and every counter is zero. Each
-                  channel's uncommitted frame is dropped without a count, and
+                  channel's uncommitted frames are dropped without a count, and
                   its committed frames stay and are sent. Packet words still in
                   the intake are discarded.
 rst_quarter_n     ODU requests are ignored from the port stop on. Requests
-                  already taken are answered, with idle frames once the logic
-                  reset has begun. The read side is cleared, and every buffer is
-                  emptied (section 5.7).
+                  already taken are answered from the buffer as usual. The read
+                  side is cleared, and every buffer is emptied (section 5.7).
 ================  ===============================================================
 
 A response owed on the AXI port when rst_half_n falls is kept for the four cycles
@@ -640,7 +656,8 @@ between the port stop and the logic reset, and the master must take it by edge
 E6. The last ODU request taken before the port stop (edge E2) is answered at edge
 E7, on which the logic reset first acts. The response pipeline is therefore not
 cleared by the logic reset. It drains by itself because the port stop blocks new
-requests, and that last response carries idle frames.
+requests, and that last response continues the channel's stream, which restarts
+at idle phase 0 after the reset.
 
 8.3 Minimum lengths
 -------------------

@@ -166,8 +166,10 @@ cycle that is taken is processed in full.
 
 A cycle for a channel that is disabled, in GFP-F mode or numbered NUM_CHANNELS or
 above is discarded and counted once in CNT_DISCARD. A cycle that arrives while the
-clk_core port stop is asserted, or while rst_quarter_n is emptying the buffers,
-is ignored and not counted (specification, section 8).
+clk_core port stop is asserted, or from the core edge after E2 of rst_quarter_n
+up to its R4, is ignored and not counted (specification, section 8). Right after
+a reset, an enabled channel's cycles are discarded without a count until the
+buffer flush ends (section 9.3).
 
 Eight consecutive taken cycles of a channel form one superblock and 8N of them one
 frame (specification, section 4.3). Characters with cli_viol set, or with cli_ctrl
@@ -226,12 +228,17 @@ word.
        without)
      - The frame is dropped at the word that passes the limit and counted in
        CNT_OVERSIZE. The rest of the packet is discarded without a count.
-   * - A word of the frame would go to a row that is not yet released
+   * - A word of the frame would put a byte into a row that is not yet released
      - The frame is dropped and counted in CNT_DROP. The rest of the packet is
        discarded without a count.
    * - Oversize and no room at the same word
      - Counted once, as oversize or as overflow by the rule of the block specification,
        section 5.5.
+   * - A pkt_sop, a beat of another channel or a disable after the open frame
+       was dropped as oversize or overflow
+     - No further CNT_DROP. A beat of another channel and the rest of its
+       packet are counted in CNT_DISCARD, a new packet starts a frame, and a
+       disable counts the dropped packet's remaining words in CNT_DISCARD.
    * - Packet for a channel that is disabled, in GFP-T mode or numbered
        NUM_CHANNELS or above
      - Every packet word is discarded and counted in CNT_DISCARD.
@@ -373,13 +380,19 @@ Bits     Field     Meaning
 
 The framer takes mode, N, fcs and UPI at each frame start. They must be changed
 only while the channel is disabled, or in the same write that enables it.
-Clearing enable drops the channel's uncommitted frame without a count, keeps its
+Clearing enable drops the channel's uncommitted frames without a count, keeps its
 committed frames, which are still sent, and discards its later input with a count
 in CNT_DISCARD (specification, section 5.6).
 
 Counters are 32 bits wide and stop at FFFFFFFF. Their events come from clk_core
 and reach clk_half through phase-rule registers, up to two events of each counter
-in one clk_half cycle (four for CNT_DISCARD). No event is lost or counted twice.
+in one clk_half cycle (four for CNT_DISCARD). A read that samples a counter at a
+clk_half edge includes a client cycle counted in CNT_DISCARD that was sampled at
+the eighth core edge before it or earlier, a block counted in CNT_VIOL sampled at
+the ninth core edge before it or earlier, and the commit of a GFP-T frame
+(CNT_FRAMES) whose last block was sampled at the fourteenth core edge before it
+or earlier. Later events are counted after the read. No event is lost or counted
+twice.
 
 8 Where requests meet
 =====================
@@ -422,7 +435,7 @@ the cycle, with the testbench run that checks each.
      - The order is free. The read returns the old or the new value.
    * - A write to CH_CFG that clears enable while a frame of the channel is being
        built or sent
-     - The uncommitted frame is dropped without a count. Committed frames,
+     - The uncommitted frames are dropped without a count. Committed frames,
        including one that is partly sent, are sent whole.
    * - Drop events or commit events of several channels in one core cycle
      - Each is counted on its own channel.
@@ -430,9 +443,11 @@ the cycle, with the testbench run that checks each.
      - Discarded and counted in CNT_DISCARD (one per cycle or packet word).
    * - An ODU request for a disabled channel
      - Its committed frames are sent, then idle frames.
-   * - A client cycle while the clk_core port stop is asserted, or while
-       rst_quarter_n empties the buffers
-     - Ignored and not counted.
+   * - A client cycle while the clk_core port stop is asserted, or from the
+       core edge after E2 of rst_quarter_n up to its R4
+     - Ignored and not counted. Right after a reset, an enabled channel's
+       cycles are discarded without a count until the buffer flush ends
+       (section 9.3).
    * - A packet beat or AXI transfer while its port stop is asserted
      - Not taken, because the ready outputs are low. The AXI port keeps working
        during rst_core_n and rst_quarter_n.
@@ -442,7 +457,8 @@ the cycle, with the testbench run that checks each.
    * - An ODU request while the clk_quarter port stop is asserted
      - Ignored, no response.
    * - An ODU request taken just before the port stop
-     - Answered, with idle frames if the logic reset has begun.
+     - Answered from the buffer. The stream restarts at idle phase 0 after the
+       reset.
    * - An ODU request while the clk_core domain is in reset
      - Answered with idle frames.
    * - A client cycle, packet word or ODU request for a channel numbered
@@ -630,16 +646,18 @@ are listed below.
      - A cycle sampled after H is counted in CNT_DISCARD. The frame that is
        not committed at that point is dropped without a count, and a frame
        whose last block was sampled up to four core cycles before H is among
-       them. Committed frames are kept and sent.
+       them. A frame whose last block was sampled five or more core cycles
+       before H is committed and sent. Committed frames are kept and sent.
      - ``disable`` (as above, and frames whose last block is sampled two to
        four core cycles before H)
    * - A write of CH_CFG that sets or clears enable while packets of the
        channel arrive
-     - A packet word meets the configuration when it leaves the packet
-       intake, which holds up to four beats, so a beat taken at the port just
-       before H can meet the new value. A packet open at the disable is
-       dropped without a count, and the rest of its words are counted in
-       CNT_DISCARD.
+     - A packet word meets the configuration when it leaves the intake's
+       four-beat buffer, so a beat taken at the port just before H can meet
+       the new value. A packet open at the disable is dropped without a
+       count, and the rest of its words are counted in CNT_DISCARD. A disable
+       also drops without a count the packets whose words have left that
+       buffer but not reached the framer, at most five words.
      - ``disable`` (a packet open at the disable). The edge is not checked to
        the cycle.
    * - A write of CH_CFG that changes mode, N, fcs or UPI of an enabled
@@ -691,15 +709,19 @@ phase 1, on which core_reset_qpub takes the port stop.
      - Outcome
      - Covered by
    * - A client cycle while rst_core_n is applied
-     - A cycle sampled at E1 or earlier, or at R4 or later, is processed. A
-       cycle sampled from E2 to R3 is ignored and not counted.
+     - A cycle sampled at E1 or earlier, or at R4 or later, is processed,
+       except that a cycle of an enabled channel sampled at R4 is discarded
+       without a count when R4 begins phase 2. A cycle sampled from E2 to R3
+       is ignored and not counted.
      - ``resets`` (a cycle of a disabled channel in every core cycle, the
        reset asserted in each phase)
    * - A client cycle while rst_quarter_n is applied
      - A cycle sampled from the core edge after E2 up to R4, both counted in
        clk_quarter edges, is ignored and not counted. A cycle of a disabled
        channel sampled later is counted, although the buffers are emptied for
-       up to four more core cycles.
+       up to four more core cycles. A cycle of an enabled channel sampled at
+       the first or second core edge after R4 is discarded without a count,
+       and later cycles are processed.
      - ``resets`` (as above)
    * - An ODU request while rst_core_n takes effect
      - A request sampled at K - 1 or later is answered with idle frames, from

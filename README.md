@@ -197,6 +197,14 @@ What is closed in release 2.1, beyond release 2.0's list below:
   its own configuration, [frozen] table and goals, and the own checks on its
   database; CI applies the patches and runs ECO 1's bench (`make
   eco1-bench`).
+- The specification and the interface specification state release 2.1's
+  behaviour in nine places where they had said otherwise or left a user's
+  question open: the GFP-F overflow point, the last ODU response before
+  rst_quarter_n acts, the GFP-F frames that a disable drops without a count,
+  pkt_ready around rst_core_n, GFP-T frames just before a disable, the first
+  client cycles after a buffer flush, when a committed frame reaches the ODU
+  port, counter latency, and counts after an oversize or overflow drop. The
+  RTL did not change.
 
 What is closed in release 2.0:
 
@@ -254,6 +262,10 @@ these are weaknesses of the design and its checks, listed for hand-off):
 - ECO 1's review read a first form of the ECO script, written alongside the
   plan rather than after the review.
 - The counter saturation bench runs on release 2.0's RTL only.
+- The twelve-run bench does not check to the cycle the nine statements added
+  to the specifications after release 2.1 (first client cycles after a flush,
+  the packets a disable drops, counter latency and the others above), since
+  the bench is locked.
 
 Open since release 2.0 (the mutant item is settled by ECO 1's bench, rows I35
 and I27):
